@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import itertools
 import random
 import sys
 from pathlib import Path
@@ -276,6 +277,27 @@ def random_row(rng, map_index, wrap=False):
     return anchor & 0xFFFF, deltas
 
 
+def edge_row(rng, map_index, down, wrap, at_first=False):
+    """A row whose running sum crosses an edge, downward or upward, between
+    points 0 and 1 or within the first few steps. The edge is the 16-bit
+    wrap, or the sign change inside the range (0 for signed maps, 32768 for
+    the gain)."""
+    if map_index == m.MAP_GAIN:
+        edge = (0 if down else 65535) if wrap else (32768 if down else 32767)
+    else:
+        edge = (-32768 if down else 32767) if wrap else (0 if down else -1)
+    deltas = [rng.randint(20, 127) * (-1 if down else 1) for _ in range(m.GRID_COLUMNS - 1)]
+    distance = rng.randint(0, 19) if at_first else rng.randint(20, 300)
+    anchor = edge + distance if down else edge - distance
+    return anchor & 0xFFFF, deltas
+
+
+def edge_word(rng, map_index, down, wrap):
+    """Word 0 of a row that crosses an edge between points 0 and 1."""
+    anchor, deltas = edge_row(rng, map_index, down, wrap, at_first=True)
+    return m.pack_row(anchor, deltas)[0]
+
+
 def random_grid(rng, map_index, wrap_rows=()):
     words = [rng.getrandbits(32) for _ in range(m.GRID_WORDS)]
     for row in range(m.GRID_ROWS):
@@ -525,6 +547,72 @@ def run_config():
     case.line(400)
     case.line(640, sof=True, freq=1)
     case.line(640)
+
+    # Held first words rewritten with points 0 and 1 on both sides of the
+    # 16-bit wrap or of the sign change, and rows that cross further along.
+    # Row gy1 counts only where fy is not 0, so the words of lines 1 and 17
+    # are the ones that tell.
+    for freq, down, wrap in itertools.product((0, 1), (True, False), (True, False)):
+        writes = []
+        for map_index in (m.MAP_GAIN, m.MAP_OFFSET, m.MAP_DELAY):
+            target = m.grid_target(map_index, freq)
+            for row in (0, 1, 2):
+                anchor, deltas = edge_row(rng, map_index, down, wrap, at_first=row != 2)
+                words = m.pack_row(anchor, deltas, rng.getrandbits(16))
+                writes += [(target, m.ROW_WORDS * row + k, word) for k, word in enumerate(words)]
+        case.packet(writes)
+        case.line(160, sof=True, freq=freq)
+        for _ in range(16):
+            case.line(8)
+        writes = []
+        for map_index in (m.MAP_GAIN, m.MAP_OFFSET, m.MAP_DELAY):
+            for row in m.grid_rows(case.model.y + 1):
+                writes.append((m.grid_target(map_index, freq), m.ROW_WORDS * row,
+                               edge_word(rng, map_index, not down, wrap)))
+        case.packet(writes)
+        case.line(300)
+
+    # Port-1 reads that meet a port-0 write of their own address. In every
+    # 64-pixel period each map gets one write of a row gy1 word with its own
+    # data, one or two words ahead of the deltas in use, at an offset that
+    # steps by one per period. A second write of that word before it is used
+    # would repair a corrupt read, so there is none. The first pixel of each
+    # line is followed by word 0 of the next line's row.
+    for freq in (0, 1):
+        case.line(1, sof=True, freq=freq)
+        for line in range(13):
+            y = case.model.y + 1
+            lower = m.grid_rows(y)[1]
+            for x in range(640):
+                places = []
+                if x == 0:
+                    places.append((m.grid_target(line % 3, freq), m.ROW_WORDS * m.grid_rows(y + 1)[1]))
+                step = 10 * line + (x >> 6)
+                for map_index in range(3):
+                    if x & 63 == (step + 21 * map_index) & 63:
+                        word = min((((x >> 4) + 2) >> 2) + 1 + ((step >> 6) & 1), 10)
+                        places.append((m.grid_target(map_index, freq), m.ROW_WORDS * lower + word))
+                case.pixel(case.random_samples(), last=x == 639)
+                if places:
+                    case.packet([(target, address, case.model.grid[target - 1][address]) for target, address in places])
+
+    # Port-0 writes to one map that hold back its line-start read while the
+    # other maps have theirs. The packet follows the first pixel of the last
+    # line of a row band, and the line's TLAST comes right after it.
+    for freq in (0, 1):
+        for map_index in (m.MAP_GAIN, m.MAP_OFFSET, m.MAP_DELAY):
+            target = m.grid_target(map_index, freq)
+            for length in (2, 4, 6, 9, 13):
+                case.line(1, sof=True, freq=freq)
+                for _ in range(14):
+                    case.line(1)
+                case.pixel(case.random_samples())
+                row = rng.randint(20, m.GRID_ROWS - 1)
+                addresses = [m.ROW_WORDS * row + k for k in rng.sample(range(m.ROW_WORDS), min(length, m.ROW_WORDS))]
+                addresses += [m.ROW_WORDS * (row - 1) + k for k in range(length - len(addresses))]
+                case.packet([(target, address, changed_word(case, target, address)) for address in addresses])
+                case.pixel(case.random_samples(), last=True)
+                case.line(20)
     return case
 
 
@@ -609,6 +697,23 @@ def run_temperature():
     case.ctrl(0xF)
     case.line(64)
     case.line(64, sof=True, freq=1)
+
+    # A reading while the output is stalled right after a swap. The pixels
+    # before the start of subframe still use the bank that the new set goes
+    # into, so the set must wait until they have left the pipeline.
+    for freq in (0, 1):
+        readings = rng.sample(range(31), 3)
+        case.temperature(readings[0] * 128 + rng.randint(0, 127))
+        case.line(64, sof=True, freq=freq)
+        case.temperature(readings[1] * 128 + rng.randint(0, 127))
+        case.line(60, last=False)
+        case.line(4, sof=True, freq=freq, last=False)
+        case.stall(600)
+        case.temp_start(readings[2] * 128 + rng.randint(0, 127))
+        case.idle(500)
+        case.temp_sync()
+        case.settle()
+        case.line(64, sof=True, freq=freq)
     return case
 
 
