@@ -31,7 +31,7 @@ module depth_cal #(
 
   localparam int COEFS   = POLY_DEGREE + 1;
   localparam int SIDE_W  = 6;   // {zero, tag, sat, freq, last, sof}
-  localparam int TAIL_W  = SIDE_W + 12;
+  localparam int TAIL_W  = SIDE_W + 11;   // {amp, zero, sat, freq, last, sof}
 
   // RESETS AND TEST
   logic rst_core_n;
@@ -318,7 +318,7 @@ module depth_cal #(
   logic [15:0]       sh_phase;
   logic [18:0]       sh_acc;
 
-  assign s15_tail = {s15_amp, s15_side[5:4], s15_side[3] | s15_amp_sat, s15_side[2:0]};
+  assign s15_tail = {s15_amp, s15_side[5], s15_side[3] | s15_amp_sat, s15_side[2:0]};
 
   wiggle_horner #(
     .POLY_DEGREE (POLY_DEGREE),
@@ -348,9 +348,9 @@ module depth_cal #(
     .in_valid      (sh_valid),
     .in_phase      (sh_phase),
     .in_acc        (sh_acc),
-    .in_amp        (sh_tail[TAIL_W-1:SIDE_W]),
+    .in_amp        (sh_tail[TAIL_W-1:TAIL_W-12]),
     .in_sat        (sh_tail[3]),
-    .in_zero       (sh_tail[5]),
+    .in_zero       (sh_tail[4]),
     .in_freq       (sh_tail[2]),
     .in_last       (sh_tail[1]),
     .in_sof        (sh_tail[0]),
