@@ -105,9 +105,25 @@ module out_format (
     .gated_clk (clk_out)
   );
 
+  beat_t leaving;
+
+  assign leaving = (held != 2'd0) ? slot[read_slot] : incoming;
+
   always_ff @(posedge clk_out) begin
     if (load_out)
-      {m_axis_tuser, m_axis_tlast, m_axis_tdata} <= (held != 2'd0) ? slot[read_slot] : incoming;
+      m_axis_tdata <= leaving.data;
+  end
+
+  // The sideband flags are control outputs, so they reset to a known value
+  // even though no beat is valid until the first pixel arrives.
+  always_ff @(posedge clk_out or negedge rst_n) begin
+    if (!rst_n) begin
+      m_axis_tuser <= 1'b0;
+      m_axis_tlast <= 1'b0;
+    end else if (load_out) begin
+      m_axis_tuser <= leaving.sof;
+      m_axis_tlast <= leaving.last;
+    end
   end
 
 endmodule
