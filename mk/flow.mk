@@ -1,0 +1,73 @@
+FLOW_CORES ?= 8
+OPENROAD   ?= openroad
+ORFS_WORK  := build/synth/orfs
+ORFS_OUT   := $(ORFS_WORK)/results/sky130hd/depth_cal/base
+STAMPS     := build/stamps
+
+RTL_FILES  := $(sort $(wildcard rtl/*.sv))
+SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
+SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),build/sram/$(name).lib build/sram/$(name).lef)
+SDC_FILES  := $(wildcard constraints/*.sdc)
+
+SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth.tcl scripts/sram_views.tcl
+FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
+                    flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
+PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
+
+.PHONY: synth floorplan place place-picture flow-ci check-floorplan check-early
+
+synth: build/synth/depth_cal.odb
+floorplan: build/floorplan/depth_cal.odb
+place: build/place/depth_cal.odb
+
+# CONTENT STAMPS
+# A stamp is rewritten only when the checksums of its inputs change, so a
+# stage reruns when an input's content changes and not on a new timestamp.
+$(STAMPS)/%.sum: FORCE
+	@mkdir -p $(dir $@)
+	@md5sum $(sort $(INPUTS_$*)) > $@.new
+	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
+
+INPUTS_synth     = $(SYNTH_INPUTS)
+INPUTS_floorplan = $(FLOORPLAN_INPUTS)
+INPUTS_place     = $(PLACE_INPUTS)
+
+.PHONY: FORCE
+FORCE:
+
+# SRAM VIEWS
+$(SRAM_VIEWS) &: scripts/sram_views.tcl
+	tclsh scripts/sram_views.tcl build/sram
+
+# SYNTHESIS
+build/synth/depth_cal.odb: $(STAMPS)/synth.sum $(SRAM_VIEWS)
+	rm -rf $(ORFS_WORK)
+	$(MAKE) -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+	  WORK_HOME=$(CURDIR)/$(ORFS_WORK) NUM_CORES=$(FLOW_CORES) $(CURDIR)/$(ORFS_OUT)/1_2_yosys.v
+	cp $(ORFS_OUT)/1_2_yosys.v build/synth/depth_cal.v
+	$(OPENROAD) -no_init -log build/synth/synth.log -exit flow/synth.tcl
+
+# FLOORPLAN AND PLACEMENT
+build/floorplan/depth_cal.odb: build/synth/depth_cal.odb $(STAMPS)/floorplan.sum $(SRAM_VIEWS)
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/floorplan/floorplan.log -exit flow/floorplan.tcl
+
+build/place/depth_cal.odb: build/floorplan/depth_cal.odb $(STAMPS)/place.sum
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/place/place.log -exit flow/place.tcl
+
+# PICTURE
+place-picture: build/place/depth_cal.png
+
+build/place/depth_cal.png: build/place/depth_cal.odb scripts/layout_image.py
+	echo 'read_db build/place/depth_cal.odb; write_def build/place/depth_cal.def' | $(OPENROAD) -no_init -exit
+	klayout -zz -r scripts/layout_image.py -rd def_file=build/place/depth_cal.def -rd png_file=$@
+
+# CHECKS
+check-floorplan: build/place/depth_cal.odb
+	$(OPENROAD) -no_init -exit scripts/check_floorplan.tcl
+
+check-early: build/place/depth_cal.odb
+	signoff run signoff/depth_cal.toml --early build/place/depth_cal.odb -j 4
+
+flow-ci: check-floorplan check-early
