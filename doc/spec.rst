@@ -27,8 +27,8 @@ the pixel at column ``x`` and line ``y`` of a subframe of frequency ``f``:
 4. A vectoring CORDIC gives the phase ``p = atan2(Q, I)`` and the amplitude.
 5. ``pc = p - o - d``, modulo one turn.
 6. The wiggling correction ``w = W(pc)`` is a polynomial of degree
-   ``POLY_DEGREE`` (default 5, legal 3 to 6) with coefficients interpolated
-   between temperature bins, and the output phase is ``pc - w``.
+   ``POLY_DEGREE`` (legal 3 to 6) with coefficients interpolated between
+   temperature bins, and the output phase is ``pc - w``.
 
 The output beat packs the phase, the amplitude, a confidence code and the
 frequency index. Configuration beats in the same stream write the grid and
@@ -252,6 +252,13 @@ degree 5 and 28 at degree 6. The downstream filter takes line timing from the
 sensor's line sync at a fixed offset, so the latency is a constant of the
 build and never above 28. Throughput is one pixel per clock over lines and
 subframes, with no bubble between them.
+
+The degree moves the size most, about 3,600 cells per degree as synthesized.
+The plan sized the block at about 37,000 cells at degree 5 and chose the
+degree within 3 to 6 whose placed cell count comes nearest that figure. The
+synthesized count at degree 5 was 57,999 logic cells and 60,899 placed (run
+``place_d5`` in runs/), so the build uses degree 3 (latency 22). Throughput
+and the timing budgets are the same at every degree.
 
 Every multiplier is written out as ``mult_carry_save``: partial products and a
 compression tree, registered as a sum and carry pair. The next stage folds in

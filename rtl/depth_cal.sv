@@ -1,6 +1,6 @@
 // Per-pixel depth calibration pipeline of the iToF depth SoC.
 module depth_cal #(
-  parameter int POLY_DEGREE = 5
+  parameter int POLY_DEGREE = 3
 ) (
   input  logic        clk,
   input  logic        rst_n,

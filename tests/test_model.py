@@ -133,7 +133,7 @@ class CoefficientTest(unittest.TestCase):
     def test_layout(self):
         memory = [0] * 256
         memory[m.coef_address(1, 31, 2)] = 0x8001_7FFF
-        coefs = m.bin_coefficients(memory, 1, 31, m.POLY_DEGREE)
+        coefs = m.bin_coefficients(memory, 1, 31, 6)
         self.assertEqual(coefs[4:6], [32767, -32767])
 
 
