@@ -11,7 +11,7 @@ all: place
 include $(wildcard mk/*.mk)
 
 # CI: sign-off's function checks, then the flow through global placement
-ci: bench-ci flow-ci
+ci: bench-ci flow-ci check-macro-pins
 
 clean:
 	rm -rf $(BUILD)/*

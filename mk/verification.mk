@@ -1,7 +1,7 @@
 PYTHON  ?= python3
 SIGNOFF ?= signoff
 
-.PHONY: cases bench
+.PHONY: cases bench bench-ci
 
 # The cases are committed, so this runs only after a change to the model or the generator.
 cases:
@@ -10,3 +10,7 @@ cases:
 
 bench:
 	$(SIGNOFF) run signoff/depth_cal.toml --only lock,design,bench --out build/verification/so -j 4
+
+# CI: the function checks with mutants
+bench-ci:
+	$(SIGNOFF) run signoff/depth_cal.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8

@@ -26,7 +26,7 @@ def netlist_json(netlist, libraries):
     folder = tempfile.mkdtemp(prefix="macro_pins_")
     out = os.path.join(folder, "netlist.json")
     script = "".join(f"read_liberty -lib {lib}; " for lib in libraries)
-    script += f"read_verilog -sv {netlist}; hierarchy -auto-top; flatten; write_json {out}"
+    script += f"read_verilog -sv {netlist}; hierarchy -top depth_cal; setattr -mod -unset keep_hierarchy; flatten; write_json {out}"
     done = subprocess.run(["yosys", "-q", "-p", script], capture_output=True, text=True)
     if done.returncode:
         sys.exit(f"FAIL: yosys could not read the netlist\n{done.stdout[-2000:]}{done.stderr[-2000:]}")
