@@ -72,7 +72,8 @@ the specification carries its fix. The last column names the testbench run
      - ``mult_carry_save`` registers the partial-product tree as a sum and
        carry pair, and the next stage folds in the addend and does the final
        add.
-     - placement run: slack of the Horner and tap-gain stages at ss
+     - run ``place_d3``: Horner stages +4.6 ns, tap-gain stages above +4.9 ns
+       at ss
    * - 7
      - Degree choice for size leaves no latency slack
      - The cell estimate tips the sizing rule to degree 6, where the latency
@@ -80,8 +81,8 @@ the specification carries its fix. The last column names the testbench run
      - medium
      - The sizing rule stays. Fix 6 makes latency and timing hold at every
        degree from 3 to 6.
-     - ``FIGURE latency_cycles`` of ``test=workload``; placement run at the
-       chosen degree
+     - ``FIGURE latency_cycles`` of ``test=workload`` (22 at degree 3); run
+       ``place_d3`` at the chosen degree
    * - 8
      - SRAM address and mask pins have a 0.04 ns slew limit
      - Even sdfxtp_4 gives 0.086 ns at 10 fF at ss. 152 pins fail the
@@ -130,8 +131,9 @@ the specification carries its fix. The last column names the testbench run
        ``rst_n`` falls and deselects the macros at an edge, so a write is
        made whole or not at all. Contents survive a reset, and the minimum
        reset length covers those cycles.
-     - ``test=reset_core`` (tables kept across a reset in traffic); netlist
-       check of the flops at macro pins (pending)
+     - ``test=reset_core`` (tables kept across a reset in traffic);
+       ``make check-macro-pins`` on the synthesized netlist (397 pins, no
+       asynchronous reset)
    * - R2
      - An early start of subframe is accepted before ``s_axis_tready`` can
        drop

@@ -45,9 +45,11 @@ Worst setup slack by units at ss, from the run's report:
      2.732  u_cordic_vector -> u_wiggle_horner
      4.613  u_wiggle_horner -> u_wiggle_horner
 
-The Horner stages keep 4.6 ns and the tap-gain stages (``u_iq_former``) 2.3 ns,
-so the split of every multiply into a carry-save stage and an add stage holds
-at ss with margin. The worst path is again the amplitude scaling of stage 15.
+The Horner stages keep 4.6 ns. The tap-gain stages inside ``u_iq_former`` are
+not among the 20 worst unit pairs, so they keep more than 4.9 ns; the 2.3 ns
+of ``u_iq_former -> u_cordic_vector`` is the I/Q subtract and the CORDIC fold.
+The split of every multiply into a carry-save stage and an add stage holds at
+ss with margin. The worst path is again the amplitude scaling of stage 15.
 The placed count stays 45% above the plan; the cell count is an estimate in the
 statement of work, and the limits' ceiling is 74,000. Not checked here: the
 clock tree, routing and every corner but ss. The layout picture is
