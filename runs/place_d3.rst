@@ -47,7 +47,8 @@ Worst setup slack by units at ss, from the run's report:
 
 The Horner stages keep 4.6 ns. The tap-gain stages inside ``u_iq_former`` are
 not among the 20 worst unit pairs, so they keep more than 4.9 ns; the 2.3 ns
-of ``u_iq_former -> u_cordic_vector`` is the I/Q subtract and the CORDIC fold.
+of ``u_iq_former -> u_cordic_vector`` is the CORDIC's first stage (fold and two
+iterations) from the I and Q register.
 The split of every multiply into a carry-save stage and an add stage holds at
 ss with margin. The worst path is again the amplitude scaling of stage 15.
 The placed count stays 45% above the plan; the cell count is an estimate in the
