@@ -13,12 +13,16 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth.tcl scripts/sram_view
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
 PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
+CTS_INPUTS       := flow/common.tcl flow/cts.tcl $(SDC_FILES)
+GRT_INPUTS       := flow/common.tcl flow/global_route.tcl $(SDC_FILES)
 
-.PHONY: synth floorplan place place-picture flow-ci check-floorplan check-early
+.PHONY: synth floorplan place cts grt place-picture flow-ci check-floorplan check-early
 
 synth: build/synth/depth_cal.odb
 floorplan: build/floorplan/depth_cal.odb
 place: build/place/depth_cal.odb
+cts: build/cts/depth_cal.odb
+grt: build/grt/depth_cal.odb
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a
@@ -31,6 +35,8 @@ $(STAMPS)/%.sum: FORCE
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
+INPUTS_cts       = $(CTS_INPUTS)
+INPUTS_grt       = $(GRT_INPUTS)
 
 .PHONY: FORCE
 FORCE:
@@ -55,6 +61,16 @@ build/floorplan/depth_cal.odb: build/synth/depth_cal.odb $(STAMPS)/floorplan.sum
 build/place/depth_cal.odb: build/floorplan/depth_cal.odb $(STAMPS)/place.sum
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/place/place.log -exit flow/place.tcl
+
+# CLOCK TREE
+build/cts/depth_cal.odb: build/place/depth_cal.odb $(STAMPS)/cts.sum
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/cts/cts.log -exit flow/cts.tcl
+
+# GLOBAL ROUTE
+build/grt/depth_cal.odb: build/cts/depth_cal.odb $(STAMPS)/grt.sum
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/grt/grt.log -exit flow/global_route.tcl
 
 # PICTURE
 place-picture: build/place/depth_cal.png

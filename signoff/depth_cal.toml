@@ -21,6 +21,9 @@ model = ["tb/models/sky130_sram_1kbyte_1rw1r_32x256_8.v"]
 workload = "test=workload"
 from_ns = "load_start_ns"
 to_ns = "load_end_ns"
+# feed points: both ends of every met5 strap, where the chip's met5 straps meet the block
+sources.VDD = [["met5", 11.62, 1848.0], ["met5", 2789.32, 1848.0], ["met5", 11.62, 1808.0], ["met5", 2789.32, 1808.0], ["met5", 11.62, 1768.0], ["met5", 2789.32, 1768.0], ["met5", 11.62, 1728.0], ["met5", 2789.32, 1728.0], ["met5", 11.62, 1688.0], ["met5", 2789.32, 1688.0], ["met5", 11.62, 1648.0], ["met5", 2789.32, 1648.0], ["met5", 11.62, 1608.0], ["met5", 2789.32, 1608.0], ["met5", 11.62, 1568.0], ["met5", 2789.32, 1568.0], ["met5", 11.62, 1528.0], ["met5", 2789.32, 1528.0], ["met5", 11.62, 1488.0], ["met5", 2789.32, 1488.0], ["met5", 11.62, 1448.0], ["met5", 2789.32, 1448.0], ["met5", 11.62, 1408.0], ["met5", 2789.32, 1408.0], ["met5", 11.62, 1368.0], ["met5", 2789.32, 1368.0], ["met5", 11.62, 1328.0], ["met5", 2789.32, 1328.0], ["met5", 11.62, 1288.0], ["met5", 2789.32, 1288.0], ["met5", 11.62, 1248.0], ["met5", 2789.32, 1248.0], ["met5", 11.62, 1208.0], ["met5", 2789.32, 1208.0], ["met5", 11.62, 1168.0], ["met5", 2789.32, 1168.0], ["met5", 11.62, 1128.0], ["met5", 2789.32, 1128.0], ["met5", 11.62, 1088.0], ["met5", 2789.32, 1088.0], ["met5", 11.62, 1048.0], ["met5", 2789.32, 1048.0], ["met5", 11.62, 1008.0], ["met5", 2789.32, 1008.0], ["met5", 11.62, 968.0], ["met5", 2789.32, 968.0], ["met5", 11.62, 928.0], ["met5", 2789.32, 928.0], ["met5", 11.62, 888.0], ["met5", 2789.32, 888.0], ["met5", 11.62, 848.0], ["met5", 2789.32, 848.0], ["met5", 11.62, 808.0], ["met5", 2789.32, 808.0], ["met5", 11.62, 768.0], ["met5", 2789.32, 768.0], ["met5", 11.62, 728.0], ["met5", 2789.32, 728.0], ["met5", 11.62, 688.0], ["met5", 2789.32, 688.0], ["met5", 11.62, 648.0], ["met5", 2789.32, 648.0], ["met5", 11.62, 608.0], ["met5", 2789.32, 608.0], ["met5", 11.62, 568.0], ["met5", 2789.32, 568.0], ["met5", 11.62, 528.0], ["met5", 2789.32, 528.0], ["met5", 11.62, 488.0], ["met5", 2789.32, 488.0], ["met5", 11.62, 448.0], ["met5", 2789.32, 448.0], ["met5", 11.62, 408.0], ["met5", 2789.32, 408.0], ["met5", 11.62, 368.0], ["met5", 2789.32, 368.0], ["met5", 11.62, 328.0], ["met5", 2789.32, 328.0], ["met5", 11.62, 288.0], ["met5", 2789.32, 288.0], ["met5", 11.62, 248.0], ["met5", 2789.32, 248.0], ["met5", 11.62, 208.0], ["met5", 2789.32, 208.0], ["met5", 11.62, 168.0], ["met5", 2789.32, 168.0], ["met5", 11.62, 128.0], ["met5", 2789.32, 128.0], ["met5", 11.62, 88.0], ["met5", 2789.32, 88.0], ["met5", 11.62, 48.0], ["met5", 2789.32, 48.0]]
+sources.VSS = [["met5", 11.62, 1829.0], ["met5", 2789.42, 1829.0], ["met5", 11.62, 1789.0], ["met5", 2789.42, 1789.0], ["met5", 11.62, 1749.0], ["met5", 2789.42, 1749.0], ["met5", 11.62, 1709.0], ["met5", 2789.42, 1709.0], ["met5", 11.62, 1669.0], ["met5", 2789.42, 1669.0], ["met5", 11.62, 1629.0], ["met5", 2789.42, 1629.0], ["met5", 11.62, 1589.0], ["met5", 2789.42, 1589.0], ["met5", 11.62, 1549.0], ["met5", 2789.42, 1549.0], ["met5", 11.62, 1509.0], ["met5", 2789.42, 1509.0], ["met5", 11.62, 1469.0], ["met5", 2789.42, 1469.0], ["met5", 11.62, 1429.0], ["met5", 2789.42, 1429.0], ["met5", 11.62, 1389.0], ["met5", 2789.42, 1389.0], ["met5", 11.62, 1349.0], ["met5", 2789.42, 1349.0], ["met5", 11.62, 1309.0], ["met5", 2789.42, 1309.0], ["met5", 11.62, 1269.0], ["met5", 2789.42, 1269.0], ["met5", 11.62, 1229.0], ["met5", 2789.42, 1229.0], ["met5", 11.62, 1189.0], ["met5", 2789.42, 1189.0], ["met5", 11.62, 1149.0], ["met5", 2789.42, 1149.0], ["met5", 11.62, 1109.0], ["met5", 2789.42, 1109.0], ["met5", 11.62, 1069.0], ["met5", 2789.42, 1069.0], ["met5", 11.62, 1029.0], ["met5", 2789.42, 1029.0], ["met5", 11.62, 989.0], ["met5", 2789.42, 989.0], ["met5", 11.62, 949.0], ["met5", 2789.42, 949.0], ["met5", 11.62, 909.0], ["met5", 2789.42, 909.0], ["met5", 11.62, 869.0], ["met5", 2789.42, 869.0], ["met5", 11.62, 829.0], ["met5", 2789.42, 829.0], ["met5", 11.62, 789.0], ["met5", 2789.42, 789.0], ["met5", 11.62, 749.0], ["met5", 2789.42, 749.0], ["met5", 11.62, 709.0], ["met5", 2789.42, 709.0], ["met5", 11.62, 669.0], ["met5", 2789.42, 669.0], ["met5", 11.62, 629.0], ["met5", 2789.42, 629.0], ["met5", 11.62, 589.0], ["met5", 2789.42, 589.0], ["met5", 11.62, 549.0], ["met5", 2789.42, 549.0], ["met5", 11.62, 509.0], ["met5", 2789.42, 509.0], ["met5", 11.62, 469.0], ["met5", 2789.42, 469.0], ["met5", 11.62, 429.0], ["met5", 2789.42, 429.0], ["met5", 11.62, 389.0], ["met5", 2789.42, 389.0], ["met5", 11.62, 349.0], ["met5", 2789.42, 349.0], ["met5", 11.62, 309.0], ["met5", 2789.42, 309.0], ["met5", 11.62, 269.0], ["met5", 2789.42, 269.0], ["met5", 11.62, 229.0], ["met5", 2789.42, 229.0], ["met5", 11.62, 189.0], ["met5", 2789.42, 189.0], ["met5", 11.62, 149.0], ["met5", 2789.42, 149.0], ["met5", 11.62, 109.0], ["met5", 2789.42, 109.0], ["met5", 11.62, 69.0], ["met5", 2789.42, 69.0], ["met5", 11.62, 29.0], ["met5", 2789.42, 29.0]]
 
 [[inserted]]
 hold = { scan_en = 0, scan_mode = 0 }
