@@ -10,8 +10,15 @@ all: place
 
 include $(wildcard mk/*.mk)
 
-# CI: sign-off's function checks, then the flow through global placement
-ci: bench-ci flow-ci check-macro-pins
+# CI: sign-off's function checks, the flow through placement with its checks,
+# and the own checks that need no routed design
+CI_STEPS := bench-ci check-floorplan check-early check-macro-pins check-scan check-xcheck
+
+.PHONY: ci-steps
+ci-steps:
+	@echo $(CI_STEPS)
+
+ci: $(CI_STEPS)
 
 clean:
 	rm -rf $(BUILD)/*
