@@ -29,10 +29,11 @@ otherwise. Placement figures have ideal clocks and no routing.
 | cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 53,568 placed logic cells | `place_d3` | above the estimate, below the ceiling |
 | utilization | 45% at global placement | 45.1% | `place_d3` | met |
 | outline | 3:2 rectangle | 2828.1 x 1885.4 um | `place_d3` | met |
-| scan | eight chains | 8 chains of 720 or 721 flops, one lockup latch | `place_d3`, `make check-scan` | met at placement |
+| scan | eight chains | 8 chains, 5,290 flops (661 or 662 a chain; chain 7 holds the 17 `clk_temp` flops and one lockup latch), all shifting | `place_d3`, `make check-scan` | met at placement |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | sign-off coverage at commit 188d4e1 | met |
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | sign-off mutants at commit eb14562 | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns | not built | | open |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns | 1.85 ns, 4.39 ns at ss; 0.77 ns, 1.76 ns at ff (tree's estimated parasitics) | `cts_root_port` (commit 3c58cb5) | missed |
+| setup and hold after the tree | 0 ns | setup +1.44 ns at ss, hold +0.09 ns at ff; +0.28 and +0.07 ns at global route, no overflow | `cts_root_port`, `grt_trial` | met before detailed routing |
 | static IR drop | 3% per rail | not measured | | open |
 | idle power | 15% of full load | not measured | | open |
 | flops behind clock gates | 90% | not measured on the final netlist | | open |
@@ -56,7 +57,12 @@ Closed:
 
 Open:
 
-- Clock tree, routing, GDS, hand-off views and the whole `signoff` run in
+- The clock tree misses skew (1.85 ns against 0.6 ns) and insertion
+  (4.39 ns against 3.5 ns) at ss. The upper tree that feeds the 106 clock
+  gates and the SRAM clock pins is overloaded, and small gated branches get
+  up to 1.2 ns of balancing buffers (`runs/cts.rst`). The next step is an
+  own upper tree to the gates and SRAMs.
+- Detailed routing, GDS, hand-off views and the whole `signoff` run in
   modes `func` and `shift`. The design is not signed off. `make signoff` is not
   written yet.
 - The own checks that need the routed design: skew and insertion, idle power,
