@@ -1,0 +1,48 @@
+Own checks on bad inputs
+========================
+
+Each check that the project writes was run once on an input made faulty on
+purpose, in a scratch folder under ``build/``, and failed as it should.
+
+.. list-table::
+   :header-rows: 1
+
+   * - check
+     - bad input
+     - what it printed
+   * - ``make check-macro-pins``
+     - the SRAM wrapper synthesized alone, with its chip-select and
+       write-enable flops given an asynchronous set
+     - ``u_macro/csb0[0]: flop _206_ (sky130_fd_sc_hd__dfstp_1) has an
+       asynchronous reset`` (three faults), ``FAIL``; the same wrapper as
+       written passes 57 pins
+   * - ``make check-scan``
+     - a copy of the netlist with two scan connections swapped between
+       chains 2 and 5
+     - ``chain 2: length 720, FAIL: 591 mismatches``, ``scan shift: FAIL, 2 of
+       8 chains``
+   * - ``make check-scan``
+     - a copy of the database with one scan input cut
+     - ``chain 2: u_phase_grid/u_lower_walker/line_word\[10\]$_DFFE_PP_/SCD is
+       unconnected``
+   * - ``make check-xcheck``
+     - the RTL before ``m_axis_tuser`` and ``m_axis_tlast`` had a reset (a real
+       fault, fixed since), and a copy of ``out_format`` with the reset of
+       ``m_axis_tvalid`` removed
+     - ``FAIL m_axis_tuser is x at 311.2 ns (idle after reset)``;
+       ``FAIL m_axis_tvalid is x at 311.2 ns``
+   * - ``make check-floorplan``
+     - a copy of the placed database with the south gain macro turned to R0
+       and ``scan_in[3]`` cut
+     - ``must stand in the south row in MX``, keep-out intrusions and
+       ``chain 3 forks or stops after 0 flops``, exit 1
+   * - the flow's own stops
+     - a floating scan input, a repair buffer without supply connection, an
+       SDC with a name that matches nothing, a macro moved off grid and onto
+       another
+     - unconstrained endpoints at the floorplan, ``PSM-0069``, the SDC error,
+       the macro overlap and grid report; each stopped the run
+
+The scan shift check on the degree-3 placement (commit 8aae311) passed all
+eight chains, 5,290 flops in 8,262 shift cycles; the four-state check passed
+after the reset fix.
