@@ -7,5 +7,37 @@ SRAM_LIBS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky1
 .PHONY: check-macro-pins
 
 # flops at SRAM pins have no asynchronous reset
-check-macro-pins: $(BUILD)/synth/depth_cal.v
-	$(PYTHON) scripts/check_macro_pins.py $< $(SC_LIB) $(SRAM_LIBS)
+check-macro-pins: $(BUILD)/synth/depth_cal.odb
+	$(PYTHON) scripts/check_macro_pins.py $(BUILD)/synth/depth_cal.v $(SC_LIB) $(SRAM_LIBS)
+
+# OWN SIGN-OFF CHECKS
+# Each reads a finished database, which is never rebuilt from here.
+FINAL_DB       ?= $(BUILD)/route/depth_cal.odb
+FINAL_SPEF     ?=
+CLOCK_TREE_DB  ?= $(FINAL_DB)
+GATING_DB      ?= $(FINAL_DB)
+IDLE_POWER_DB  ?= $(FINAL_DB)
+COMPLIANCE_DB  ?= $(FINAL_DB)
+CHECKS_DIR     := $(BUILD)/checks
+
+.PHONY: check-clock-tree check-gating check-idle-power check-compliance check-own
+
+check-clock-tree:
+	@mkdir -p $(CHECKS_DIR)
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) \
+	  CLOCK_TREE_LOGS=$(CHECKS_DIR)/clock_tree OPENROAD=$(OPENROAD) tclsh scripts/clock_tree.tcl
+
+check-gating:
+	@mkdir -p $(CHECKS_DIR)
+	GATING_DB=$(GATING_DB) GATING_REPORT=$(CHECKS_DIR)/gating.rpt $(OPENROAD) -no_init -exit scripts/gating.tcl
+
+check-idle-power:
+	IDLE_POWER_DB=$(IDLE_POWER_DB) IDLE_POWER_SPEF=$(FINAL_SPEF) \
+	  IDLE_POWER_WORK=$(CHECKS_DIR)/idle_power OPENROAD=$(OPENROAD) scripts/idle_power.sh
+
+check-compliance:
+	@mkdir -p $(CHECKS_DIR)
+	COMPLIANCE_DB=$(COMPLIANCE_DB) COMPLIANCE_REPORT=$(CHECKS_DIR)/compliance.rpt \
+	  $(OPENROAD) -no_init -exit scripts/compliance.tcl
+
+check-own: check-macro-pins check-clock-tree check-gating check-idle-power check-compliance

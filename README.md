@@ -35,9 +35,9 @@ otherwise. Placement figures have ideal clocks and no routing.
 | clock tree skew, insertion | 0.6 ns, 3.5 ns | 1.85 ns, 4.39 ns at ss; 0.77 ns, 1.76 ns at ff (tree's estimated parasitics) | `cts_root_port` (commit 3c58cb5) | missed |
 | setup and hold after the tree | 0 ns | setup +1.44 ns at ss, hold +0.09 ns at ff; +0.28 and +0.07 ns at global route, no overflow | `cts_root_port`, `grt_trial` | met before detailed routing |
 | static IR drop | 3% per rail | not measured | | open |
-| idle power | 15% of full load | not measured | | open |
-| flops behind clock gates | 90% | not measured on the final netlist | | open |
-| manufacturability rules | zero violations | padding 0 violations at placement; trunks, bands and signal layers need the routed design | | open |
+| idle power | 15% of full load | 20.1% on the clock-tree database, from a gate-level workload whose phase field mismatches (see Open) | `make check-idle-power` on `cts_root_port` | open |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` on `place_d3` and `cts_root_port` | met before routing |
+| manufacturability rules | zero violations | padding 0 of 7,558 cells; 47 band hits, all the flow's met5 routing blockages; trunks and signal layers need the routed design | `make check-compliance` on `cts_root_port` | open |
 
 ## Status
 
@@ -65,8 +65,17 @@ Open:
 - Detailed routing, GDS, hand-off views and the whole `signoff` run in
   modes `func` and `shift`. The design is not signed off. `make signoff` is not
   written yet.
-- The own checks that need the routed design: skew and insertion, idle power,
-  share of gated flops and the compliance report.
+- The own checks for skew and insertion, gating, idle power and the
+  compliance report are written and each was seen to fail on a bad input,
+  but none has been judged on a routed design. The compliance report counts
+  the met5 routing blockages over the bands as block shapes; they must be
+  taken out of the final database after routing.
+- The gate-level workload that the idle-power check simulates (Verilator, the
+  placed and clock-tree netlists) gives output beats whose phase field
+  differs from the expected stream, while amplitude and confidence match.
+  It is not yet known whether the netlist or that simulation is at fault;
+  sign-off's own gate simulation has not run. Until this is settled the idle
+  power figure is not valid.
 - Gate-level simulation of the bench (sign-off's `gatesim`) has not run.
 - The cell count is 45% above the plan's estimate. The area synthesis script
   with parallel-prefix adders is what closes the CORDIC at ss; the speed
