@@ -11,6 +11,6 @@ cases:
 bench:
 	$(SIGNOFF) run signoff/depth_cal.toml --only lock,design,bench --out build/verification/so -j 4
 
-# CI: the function checks with mutants
+# CI: the function checks with coverage and mutants
 bench-ci:
-	$(SIGNOFF) run signoff/depth_cal.toml --only lock,design,bench,mutants --out build/signoff/ci_function -j 8
+	$(SIGNOFF) run signoff/depth_cal.toml --only lock,design,bench,coverage,mutants --out build/signoff/ci_function -j 8
