@@ -552,15 +552,19 @@ met5 keeps 10 um tall horizontal bands at a 40 um pitch from the die's lower
 edge, band ``k`` from ``y = 15 + 40 k`` to ``25 + 40 k`` um, free of every
 shape of the block. They carry the chip's sensor readout routes. The met5 power
 straps (one VDD and one VSS per 40 um) and all met5 clock wire sit in the 30 um
-between bands, and routing blockages on met5 cover the bands. Signal nets
+between bands. Routing blockages on met5 cover the bands while the block is
+routed, and the route stage deletes them, so the final database and its LEF
+hand the bands to the chip with nothing in them. Signal nets
 route on met1 to met4. Clock nets from the root to the leaf buffers, clock gates
 included, take the layer range met4 to met5 apart from pin access, and leaf
 nets route as signals.
 
 The power grid has met1 rails, met4 straps at about 60 um pitch outside the
 macros and the met5 straps above, which cross the macros to reach their met4
-supply pins. The block's supply pins are its met5 straps, where the chip's met5
-straps meet it.
+supply pins. The block's supply pins are its met5 straps. The chip's met5
+straps meet them at the die's west and east edges, so the static IR analysis
+feeds every strap at both of its ends (x = 11.6 um and x = 2789.3 um) and
+nowhere else.
 
 Budgets
 -------

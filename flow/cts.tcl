@@ -1,4 +1,6 @@
 source flow/common.tcl
+source flow/scan_free.tcl
+source flow/scan_enable.tcl
 
 # Both corners are loaded for repair, each with the SRAMs' typical view,
 # which the SDC derates.
@@ -13,6 +15,7 @@ foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
 
 read_db build/place/depth_cal.odb
 read_constraints
+free_scan_controls
 set_layers
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
@@ -46,9 +49,15 @@ puts "clock buffers added: [expr {$cells_tree - $cells_before}]"
 # so the SDC is read again once the tree exists.
 set ::clock_tree_built 1
 read_constraints
+free_scan_controls
 set_wire_rc -clock -layer met4
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
+
+# DESIGN REPAIR
+# The scan enable reaches every scan flop and gets its own tree first.
+build_scan_enable_tree
+repair_design
 
 # TIMING REPAIR
 repair_timing -setup -setup_margin 0.1

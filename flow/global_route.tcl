@@ -1,4 +1,5 @@
 source flow/common.tcl
+source flow/scan_free.tcl
 
 set fast_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 define_corners slow fast
@@ -12,6 +13,7 @@ foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
 read_db build/cts/depth_cal.odb
 set ::clock_tree_built 1
 read_constraints
+free_scan_controls
 set_wire_rc -clock -layer met4
 set_propagated_clock [all_clocks]
 set_layers
@@ -42,6 +44,11 @@ repair_timing -hold -hold_margin 0.05
 set_padding
 detailed_placement
 global_route -end_incremental -congestion_report_file build/grt/congestion_repair.rpt
+
+# ANTENNAS
+# Diodes go in on the global routes, with a margin, so that detailed routing
+# starts with few violations; the route stage checks the real wires again.
+repair_antennas -iterations 5 -ratio_margin 30
 global_connect
 write_db build/grt/depth_cal.odb
 

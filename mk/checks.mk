@@ -12,7 +12,7 @@ check-macro-pins: $(BUILD)/synth/depth_cal.odb
 
 # OWN SIGN-OFF CHECKS
 # Each reads a finished database, which is never rebuilt from here.
-FINAL_DB       ?= $(BUILD)/route/depth_cal.odb
+FINAL_DB       ?= $(BUILD)/final/depth_cal.odb
 FINAL_SPEF     ?=
 CLOCK_TREE_DB  ?= $(FINAL_DB)
 GATING_DB      ?= $(FINAL_DB)

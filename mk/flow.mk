@@ -13,16 +13,22 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth.tcl scripts/sram_view
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
 PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
-CTS_INPUTS       := flow/common.tcl flow/cts.tcl $(SDC_FILES)
-GRT_INPUTS       := flow/common.tcl flow/global_route.tcl $(SDC_FILES)
+CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/cts.tcl $(SDC_FILES)
+GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(SDC_FILES)
+ROUTE_INPUTS     := flow/common.tcl flow/route.tcl
+FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(SDC_FILES)
+GDS_INPUTS       := scripts/write_gds.py
 
-.PHONY: synth floorplan place cts grt place-picture flow-ci check-floorplan check-early
+.PHONY: synth floorplan place cts grt route final gds place-picture flow-ci check-floorplan check-early
 
 synth: build/synth/depth_cal.odb
 floorplan: build/floorplan/depth_cal.odb
 place: build/place/depth_cal.odb
 cts: build/cts/depth_cal.odb
 grt: build/grt/depth_cal.odb
+route: build/route/depth_cal.odb
+final: build/final/depth_cal.odb
+gds: build/gds/depth_cal.gds
 
 # CONTENT STAMPS
 # A stamp is rewritten only when the checksums of its inputs change, so a
@@ -37,6 +43,9 @@ INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_grt       = $(GRT_INPUTS)
+INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_final     = $(FINAL_INPUTS)
+INPUTS_gds       = $(GDS_INPUTS)
 
 .PHONY: FORCE
 FORCE:
@@ -71,6 +80,33 @@ build/cts/depth_cal.odb: build/place/depth_cal.odb $(STAMPS)/cts.sum
 build/grt/depth_cal.odb: build/cts/depth_cal.odb $(STAMPS)/grt.sum
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/grt/grt.log -exit flow/global_route.tcl
+
+# DETAILED ROUTE
+build/route/depth_cal.odb: build/grt/depth_cal.odb $(STAMPS)/route.sum
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/route.log -exit flow/route.tcl
+
+# ECO
+# The last timing misses, repaired on the routed database.
+build/final/depth_cal.odb: build/route/depth_cal.odb $(STAMPS)/final.sum
+	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
+
+# GDS
+# The cell and SRAM layouts are the kit's own; the flow's LEFs give the
+# abstracts that the DEF was routed with.
+GDS_LEFS := $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd.tlef \
+            $(FLOW_HOME)/platforms/sky130hd/lef/sky130_fd_sc_hd_merged.lef \
+            $(foreach name,$(SRAM_NAMES),build/sram/$(name).lef)
+GDS_CELLS := $(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/gds/sky130_fd_sc_hd.gds \
+             $(foreach name,$(SRAM_NAMES),$(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/gds/$(name).gds)
+
+build/gds/depth_cal.gds: build/final/depth_cal.odb $(STAMPS)/gds.sum
+	@mkdir -p $(dir $@)
+	klayout -zz -r scripts/write_gds.py -rd def_file=build/final/depth_cal.def -rd gds_file=$@ \
+	  -rd lef_files="$(GDS_LEFS)" -rd gds_files="$(GDS_CELLS)" > build/gds/gds.log 2>&1 \
+	  || { tail -20 build/gds/gds.log; exit 1; }
+	tail -1 build/gds/gds.log
 
 # PICTURE
 place-picture: build/place/depth_cal.png

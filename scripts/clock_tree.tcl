@@ -9,7 +9,7 @@ if {![info exists ::env(CLOCK_TREE_CORNER)]} {
   # RUNS BY MODE AND CORNER
   # Each corner is timed in an OpenROAD session of its own, so that no
   # Liberty or parasitics of another corner can linger.
-  set database [expr {[info exists ::env(CLOCK_TREE_DB)] ? $::env(CLOCK_TREE_DB) : "build/route/depth_cal.odb"}]
+  set database [expr {[info exists ::env(CLOCK_TREE_DB)] ? $::env(CLOCK_TREE_DB) : "build/final/depth_cal.odb"}]
   set log_dir [expr {[info exists ::env(CLOCK_TREE_LOGS)] ? $::env(CLOCK_TREE_LOGS) : "build/checks/clock_tree"}]
   set openroad [expr {[info exists ::env(OPENROAD)] ? $::env(OPENROAD) : "openroad"}]
   file mkdir $log_dir

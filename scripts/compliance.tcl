@@ -1,7 +1,7 @@
 source flow/common.tcl
 source [file join [file dirname [info script]] check_common.tcl]
 
-set database [expr {[info exists ::env(COMPLIANCE_DB)] ? $::env(COMPLIANCE_DB) : "build/route/depth_cal.odb"}]
+set database [expr {[info exists ::env(COMPLIANCE_DB)] ? $::env(COMPLIANCE_DB) : "build/final/depth_cal.odb"}]
 set report_file [expr {[info exists ::env(COMPLIANCE_REPORT)] ? $::env(COMPLIANCE_REPORT) : "build/checks/compliance.rpt"}]
 set liberty $kit_lib_dir/sky130_fd_sc_hd__tt_025C_1v80.lib
 

@@ -1,6 +1,6 @@
 source [file join [file dirname [info script]] check_common.tcl]
 
-set database [expr {[info exists ::env(GATING_DB)] ? $::env(GATING_DB) : "build/route/depth_cal.odb"}]
+set database [expr {[info exists ::env(GATING_DB)] ? $::env(GATING_DB) : "build/final/depth_cal.odb"}]
 set report_file [expr {[info exists ::env(GATING_REPORT)] ? $::env(GATING_REPORT) : "build/checks/gating.rpt"}]
 set liberty $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/lib/sky130_fd_sc_hd__tt_025C_1v80.lib
 set clock_port clk

@@ -1,9 +1,13 @@
 include = "signoff/depth_cal.limits.toml"
 design = "design.json"
+patience = 4                  # about 150,000 instances with taps and fill
+
+[vars]
+stage = "final"               # the database judged; -D stage=place for an early look
 
 [files]
 synth = "build/synth/depth_cal.v"
-odb = "build/route/depth_cal.odb"
+odb = "build/$stage/depth_cal.odb"
 gds = "build/gds/depth_cal.gds"
 
 [[macro]]
@@ -38,6 +42,37 @@ sdc = ["constraints/func.sdc"]
 [[mode]]
 name = "shift"
 sdc = ["constraints/shift.sdc"]
+
+# CROSSINGS
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_temp_if.request"]
+reason = "temperature request level into clk through two flops (specification, Temperature interface)"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_temp_if.acknowledge"]
+reason = "acknowledge level back into clk_temp through two flops (specification, Temperature interface)"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_temp_if.hold"]
+to = ["u_temp_if.reading"]
+reason = "the reading is loaded through a clock gate whose enable follows from the synchronized request; hold loaded on the same clk_temp edge as the request and is stable for two clk edges (specification, Temperature interface)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+to = ["u_rst_core.stages", "u_rst_mem.stages", "u_rst_temp.stages"]
+modes = ["func"]
+reason = "rst_n asserts asynchronously and is released through the reset synchronizers; the memory-side one samples it (specification, Resets)"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_temp_n"]
+to = ["u_rst_temp.stages"]
+modes = ["func"]
+reason = "rst_temp_n is released into clk_temp through its reset synchronizer (specification, Resets)"
 
 [[timing.macro_pin]]
 name = ["u_gain_grid/u_ram_f0/u_macro/addr0", "u_gain_grid/u_ram_f0/u_macro/addr1", "u_gain_grid/u_ram_f0/u_macro/wmask0",

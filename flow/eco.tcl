@@ -1,0 +1,123 @@
+source flow/common.tcl
+source flow/scan_free.tcl
+
+# The last setup and hold misses of the routed database are repaired on
+# extracted parasitics, and only the nets that the repair touched are routed
+# again. With nothing to repair the database passes through unchanged.
+set fast_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
+define_corners slow fast
+foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
+  read_liberty -corner $corner $lib
+  foreach master $sram_masters {
+    read_liberty -corner $corner $sram_dir/$master.lib
+  }
+}
+
+read_db build/route/depth_cal.odb
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+free_scan_controls
+set_propagated_clock [all_clocks]
+set_routing_layers -signal met1-met4 -clock met4-met5
+set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
+
+# PARASITICS
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+puts "routed, extracted:"
+report_worst_slack -max
+report_worst_slack -min
+set setup_slack [sta::worst_slack_cmd max]
+set hold_slack [sta::worst_slack_cmd min]
+
+# REPAIR
+# The margins stand in for the difference between this extraction and
+# sign-off's.
+set setup_margin 0.05
+set hold_margin 0.05
+if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  }
+  set net_pins [dict create]
+  foreach net [$block getNets] {
+    dict set net_pins [$net getName] [llength [$net getITerms]]
+  }
+
+  remove_fillers
+  global_route -start_incremental
+  if {$setup_slack < $setup_margin} {
+    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+  }
+  repair_timing -hold -hold_margin $hold_margin
+  set_padding
+  detailed_placement
+
+  # Nets on a new, resized or moved cell, and nets that gained or lost a
+  # pin, lose their wires; the router would keep them otherwise.
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial]} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    set name [$net getName]
+    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]])} {
+      dict set touched $name $net
+    }
+  }
+  dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "eco: [dict size $touched] nets to route again"
+  global_route -end_incremental
+
+  set fill_masters {}
+  foreach size {12 8 6 4 3} {
+    lappend fill_masters sky130_fd_sc_hd__decap_$size
+  }
+  foreach size {8 4 2 1} {
+    lappend fill_masters sky130_fd_sc_hd__fill_$size
+  }
+  filler_placement $fill_masters
+  global_connect
+  check_placement -verbose
+
+  set_routing_layers -signal met1-met5 -clock met4-met5
+  set route_args [list -output_drc build/final/drc.rpt -verbose 1]
+  detailed_route {*}$route_args
+  set rounds 0
+  while {[check_antennas] && $rounds < 4} {
+    repair_antennas
+    detailed_route {*}$route_args
+    incr rounds
+  }
+  global_connect
+  if {![design_is_routed]} {
+    error "the design has unrouted nets after the ECO"
+  }
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  puts "after the ECO, extracted:"
+  report_worst_slack -max
+  report_worst_slack -min
+} else {
+  puts "eco: nothing to repair"
+}
+
+check_supplies
+write_db build/final/depth_cal.odb
+write_def build/final/depth_cal.def
