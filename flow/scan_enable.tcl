@@ -3,7 +3,8 @@
 # chain of about sixty buffers (23 ns at ss). It is given a tree instead: the
 # loads are split in halves across the wider side until each group is small
 # enough for one buffer, which sits at the group's centroid, and the same is
-# done one level up.
+# done one level up. Buffers and nets take different names, since a netlist
+# cannot give one name to a net and a cell.
 proc split_loads {loads size} {
   if {[llength $loads] <= $size} {
     return [list $loads]
@@ -41,7 +42,7 @@ proc buffer_groups {net cell size prefix} {
     }
     set location [list [expr {$x_sum / [llength $pins] / $dbu}] [expr {$y_sum / [llength $pins] / $dbu}]]
     insert_buffer -buffer_cell $cell -load_pins $pins -location $location \
-      -buffer_name ${prefix}_$count -net_name ${prefix}_$count
+      -buffer_name ${prefix}_$count -net_name ${prefix}_net_$count
     incr count
   }
   return $count

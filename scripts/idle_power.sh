@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 set -u
 
-database=${IDLE_POWER_DB:-build/route/depth_cal.odb}
+database=${IDLE_POWER_DB:-build/final/depth_cal.odb}
 spef=${IDLE_POWER_SPEF:-}
 work=${IDLE_POWER_WORK:-build/checks/idle_power}
 openroad=${OPENROAD:-openroad}
@@ -25,15 +25,25 @@ IDLE_POWER_DB=$database IDLE_POWER_STEP=netlist IDLE_POWER_NETLIST=$work/netlist
   $openroad -no_init -exit scripts/idle_power.tcl > "$work/netlist.log" 2>&1 \
   || fail "could not write the netlist, see $work/netlist.log"
 
+# SEQUENTIAL CELLS
+# Verilator turns the kit's flop primitives into clocked processes with
+# blocking writes and drops their unit delay, so a pin flop can take its new
+# value before the SRAM model samples it on the same edge. The simulated copy
+# of the netlist uses the harness's flop and latch models instead, which
+# update like RTL flops. A sequential cell without such a model stops the check.
+modelled='dfxtp|dfrtp|dfstp|sdfxtp|sdfrtp|sdfstp|dlxtn'
+unmodelled=$(grep -oE '^\s*sky130_fd_sc_hd__(s?e?df|dl[rx])[a-z]*_[0-9]+ ' "$work/netlist.v" \
+  | sed -E 's/^\s*sky130_fd_sc_hd__//; s/_[0-9]+ $//' | sort -u | grep -vxE "$modelled" | tr '\n' ' ')
+[ -z "$unmodelled" ] || fail "no simulation model for the sequential cells $unmodelled"
+sed -E "s/^(\s*)sky130_fd_sc_hd__($modelled)_[0-9]+ /\1harness_\2 /" "$work/netlist.v" > "$work/simulated.v"
+
 # GATE-LEVEL SIMULATION
-# Cells have no delay. Verilator makes the kit's flop primitives clocked
-# processes, so a flop behind a clock gate takes the data from before the
-# edge, as the ungated flops do.
-$verilator --binary --timing --trace-saif --timescale 1ns/1ps -j 4 \
+jobs=${IDLE_POWER_JOBS:-4}
+$verilator --binary --timing --trace-saif --timescale 1ns/1ps -j "$jobs" \
   -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT -Wno-MODDUP -Wno-TIMESCALEMOD \
   -DFUNCTIONAL -DUNIT_DELAY= --top-module power_harness --Mdir "$work/obj" -o sim \
   "$kit_verilog/primitives.v" "$kit_verilog/sky130_fd_sc_hd.v" tb/models/*.v \
-  "$work/netlist.v" tb/depth_cal_tb.sv scripts/power_harness.sv > "$work/build.log" 2>&1 \
+  "$work/simulated.v" tb/depth_cal_tb.sv scripts/power_harness.sv > "$work/build.log" 2>&1 \
   || fail "the gate-level simulation did not build, see $work/build.log"
 
 "$work/obj/sim" +test=workload +period_ns=$period_ns > "$work/workload.log" 2>&1 \

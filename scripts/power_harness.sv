@@ -18,3 +18,97 @@ module power_harness;
   end
 
 endmodule
+
+// SEQUENTIAL CELLS
+// Under Verilator the kit's flop and latch primitives write their output as
+// soon as they run, so an SRAM model or an asynchronous reset pin that is
+// evaluated later on the same edge sees the new value. The simulated netlist
+// uses these models instead, which update in the nonblocking region as RTL
+// flops do. Clock gates keep the kit's model, whose latch is closed while the
+// clock is high.
+
+module harness_dfxtp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D
+);
+  always_ff @(posedge CLK)
+    Q <= D;
+endmodule
+
+module harness_dfrtp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic RESET_B
+);
+  always_ff @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= D;
+endmodule
+
+module harness_dfstp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic SET_B
+);
+  always_ff @(posedge CLK or negedge SET_B)
+    if (!SET_B)
+      Q <= 1'b1;
+    else
+      Q <= D;
+endmodule
+
+module harness_sdfxtp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic SCD,
+  input  logic SCE
+);
+  always_ff @(posedge CLK)
+    Q <= SCE ? SCD : D;
+endmodule
+
+module harness_sdfrtp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic SCD,
+  input  logic SCE,
+  input  logic RESET_B
+);
+  always_ff @(posedge CLK or negedge RESET_B)
+    if (!RESET_B)
+      Q <= 1'b0;
+    else
+      Q <= SCE ? SCD : D;
+endmodule
+
+module harness_sdfstp (
+  output logic Q,
+  input  logic CLK,
+  input  logic D,
+  input  logic SCD,
+  input  logic SCE,
+  input  logic SET_B
+);
+  always_ff @(posedge CLK or negedge SET_B)
+    if (!SET_B)
+      Q <= 1'b1;
+    else
+      Q <= SCE ? SCD : D;
+endmodule
+
+module harness_dlxtn (
+  output logic Q,
+  input  logic D,
+  input  logic GATE_N
+);
+  always_latch
+    if (!GATE_N)
+      Q <= D;
+endmodule

@@ -88,3 +88,18 @@ reason = "the kit's SRAM Liberty limits the address and mask pins to a 0.04 ns t
 what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latch where scan chain 7 passes from its clk_temp flops to clk flops"
+
+[[allow]]
+what = "unread_input"
+names = ["s_axis_tdata[44]", "s_axis_tdata[45]", "s_axis_tdata[46]", "s_axis_tdata[47]"]
+reason = "bits 47:44 carry nothing in either beat: the gap above pixel sample 2, and reserved in a configuration beat (interface, Ports and Configuration beats); bits 59:48 are read as sample 3 and 63:60 as the target"
+
+# RETIMED
+[[retimed]]
+registers = ["u_cordic_vector.g_stage[7].vector[4]", "u_cordic_vector.g_stage[8].vector[0]",
+             "u_cordic_vector.g_stage[9].vector[0]", "u_cordic_vector.g_stage[10].vector[0]",
+             "u_cordic_vector.g_stage[11].vector[0]", "u_cordic_vector.g_stage[12].vector[0]",
+             "u_cordic_vector.g_stage[13].vector[0]",
+             "u_wiggle_horner.g_step[0].g_first.u_mult.sum[32]", "u_wiggle_horner.g_step[0].g_first.u_mult.sum[33]",
+             "u_wiggle_horner.g_step[0].g_first.u_mult.sum[34]"]
+reason = "synthesis removed these registers as constants after the first clock (for example bit 4 of stage 7's angle, which both rotations set to 1, since 19344 and its negative both have bit 4 set); the proof starts them free, so what they feed rests on the random runs, and the gate-level bench passes on the synthesized netlist"
