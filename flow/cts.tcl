@@ -1,6 +1,7 @@
 source flow/common.tcl
 source flow/scan_free.tcl
 source flow/scan_enable.tcl
+source flow/clock_tree_build.tcl
 
 # Both corners are loaded for repair, each with the SRAMs' typical view,
 # which the SDC derates.
@@ -23,23 +24,56 @@ set block [ord::get_db_block]
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 
-# CLOCK TREE
-# The trunks run on met4 and met5, so wires are estimated on met4.
-set_wire_rc -clock -layer met4
+# CLK TREE
+# The tree is built here rather than by clock_tree_synthesis, which placed
+# the clock gates at uneven depths and padded the small gated branches with
+# delay buffers. Inverters carry the upper tree, because a clkinv_16 drives
+# 0.3 pF in about half the time of a clkbuf_16. Sixteen taps at equal depth
+# feed the clock gates. A stand-in buffer takes the place of a gate for the
+# ungated flops and for each SRAM clock pin.
+set tree_port_masters    {clkinv_16}
+set tree_upper_masters   {clkinv_16 clkinv_16 clkinv_16 clkinv_16 clkinv_16}
+set tree_stand_in_master clkbuf_4
+set tree_middle_sizes    {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
+set tree_leaf_sizes      {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
+set tree_leaf_sinks      24
+set tree_ungated_sinks   30
+set tree_wire_capacitance 2.15e-4 ;# pF per um of met3
 set_padding
-clock_tree_synthesis -root_buf sky130_fd_sc_hd__clkbuf_16 \
+puts "clk sink groups: [build_clock_tree clk]"
+
+# CLK BALANCING
+# Arrivals come from the kit's default clock wire (met3), the model that the
+# clock tree check reads. The heaviest groups move two inverters up, the
+# other gates move to their taps, and groups that end early get buffers
+# below their gate until every group ends within the window below the
+# latest.
+set tree_advance   0.25
+set tree_pad_master clkbuf_4
+set tree_pad_delay 0.28
+set tree_window    0.3
+puts "clk groups moved up: [advance_groups]"
+puts "clk gates moved to their taps: [gates_to_taps]"
+puts "clk balancing (target, pads): [balance_clock_tree]"
+
+# CLK_TEMP TREE
+# The trunks run on met4 and met5, so wires are estimated on met4 from here.
+set_wire_rc -clock -layer met4
+set temp_nets [list [[$block findBTerm clk_temp] getNet]]
+foreach iterm [[lindex $temp_nets 0] getITerms] {
+  set gclk [[$iterm getInst] findITerm GCLK]
+  if {$gclk ne "NULL"} {
+    lappend temp_nets [$gclk getNet]
+  }
+}
+set temp_names {}
+foreach net $temp_nets {
+  lappend temp_names [$net getName]
+}
+clock_tree_synthesis -clk_nets $temp_names -root_buf sky130_fd_sc_hd__clkbuf_16 \
   -buf_list {sky130_fd_sc_hd__clkbuf_4 sky130_fd_sc_hd__clkbuf_8 sky130_fd_sc_hd__clkbuf_16} \
   -sink_clustering_enable -apply_ndr none
 
-# ROOTS AT THE PORT
-# The clk pin sits on the die's lower edge, 1.1 mm from the tree's centre,
-# and the port's buf_2 took 1 ns to charge that wire. The buffers on the port
-# net are moved beside the pin so that they drive the long wire instead.
-set port_box [[$block findBTerm clk] getBBox]
-set core [$block getCoreArea]
-foreach iterm [[[$block findBTerm clk] getNet] getITerms] {
-  [$iterm getInst] setLocation [$port_box xMin] [$core yMin]
-}
 detailed_placement
 set cells_tree [llength [$block getInsts]]
 puts "clock buffers added: [expr {$cells_tree - $cells_before}]"

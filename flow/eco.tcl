@@ -87,26 +87,22 @@ if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
   global_route -end_incremental
 
   set fill_masters {}
-  foreach size {12 8 6 4 3} {
-    lappend fill_masters sky130_fd_sc_hd__decap_$size
-  }
   foreach size {8 4 2 1} {
     lappend fill_masters sky130_fd_sc_hd__fill_$size
   }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
-
   set_routing_layers -signal met1-met5 -clock met4-met5
   set route_args [list -output_drc build/final/drc.rpt -verbose 1]
   detailed_route {*}$route_args
   set rounds 0
   while {[check_antennas] && $rounds < 4} {
+    set_padding
     repair_antennas
     detailed_route {*}$route_args
     incr rounds
   }
+  filler_placement $fill_masters
   global_connect
+  check_placement -verbose
   if {![design_is_routed]} {
     error "the design has unrouted nets after the ECO"
   }

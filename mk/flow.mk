@@ -13,9 +13,10 @@ SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth.tcl scripts/sram_view
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
                     flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
 PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
-CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/cts.tcl $(SDC_FILES)
+CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/cts.tcl $(SDC_FILES)
 GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(SDC_FILES)
 ROUTE_INPUTS     := flow/common.tcl flow/route.tcl
+ANTENNA_INPUTS   := flow/common.tcl flow/antennas.tcl
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
@@ -44,6 +45,7 @@ INPUTS_place     = $(PLACE_INPUTS)
 INPUTS_cts       = $(CTS_INPUTS)
 INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
+INPUTS_antennas  = $(ANTENNA_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_gds       = $(GDS_INPUTS)
 
@@ -82,9 +84,13 @@ build/grt/depth_cal.odb: build/cts/depth_cal.odb $(STAMPS)/grt.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/grt/grt.log -exit flow/global_route.tcl
 
 # DETAILED ROUTE
-build/route/depth_cal.odb: build/grt/depth_cal.odb $(STAMPS)/route.sum
+build/route/detailed.odb: build/grt/depth_cal.odb $(STAMPS)/route.sum
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/route.log -exit flow/route.tcl
+
+# ANTENNAS, BANDS
+build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/antennas.log -exit flow/antennas.tcl
 
 # ECO
 # The last timing misses, repaired on the routed database.

@@ -127,6 +127,10 @@ proc walk_clock_tree {block cells port} {
         incr leaf_sinks
         continue
       }
+      if {[regexp {__diode_\d+$} $name]} {
+        lappend sinks [list $iterm diode $gated]
+        continue
+      }
       if {![dict exists $cells $name]} {
         lappend sinks [list $iterm unexpected $gated]
         continue

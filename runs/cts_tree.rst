@@ -1,0 +1,106 @@
+Own clock tree for clk
+======================
+
+The stock tree (``cts_root_port``, see ``cts.rst``) missed both targets at ss:
+skew 1.85 ns and insertion 4.97 ns over the ``clk`` register and macro clock
+pins, as ``scripts/clock_tree.tcl`` reads them with placement parasitics. Read
+from that tree at ss:
+
+- Each upper clkbuf_16 stage charged 0.25 to 0.3 pF of trunk and took 0.5 to
+  1.1 ns (slew 0.4 to 0.47 ns), so the trunk alone used most of 3.5 ns.
+- The builder hung the 93 clock gates at uneven depths. A gate over 256 flops
+  needs about 1.3 ns below its CLK pin and one over 8 flops about 0.6 ns, and
+  the builder evened this out with up to 1.6 ns of delay buffers ahead of the
+  small branches. The deepest branch then set insertion for all.
+- clkinv_16 drives 0.3 pF in about half the time of a clkbuf_16.
+
+``flow/clock_tree_build.tcl`` now builds the ``clk`` tree, and
+``clock_tree_synthesis`` builds only the small ``clk_temp`` tree:
+
+- A clkinv_16 at the pin drives the trunk to the core's centre. Five levels of
+  clkinv_16 split the sinks at the median of the longer side and end in 16
+  taps at equal depth.
+- Each gate gets one middle inverter and leaf inverters of up to 24 sinks,
+  sized from a load estimate built from Liberty. A clkbuf_4 stands in for a
+  gate over the 389 ungated flops and over each of the 14 SRAM clock pins.
+- The 13 heaviest groups hang two inverters higher, which keeps the polarity.
+  The other gates move to their tap, so the long wire to their flops lies
+  below the gate, where it stops in idle. Groups that end early get clkbuf_4
+  buffers below their gate until all end within 0.3 ns of the latest.
+
+Trials on the placed database, each judged by the tree check at three corners
+(func and shift gave the same figures). The first five built the tree only,
+without timing repair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - change
+     - ss insertion / skew (ns)
+     - ff insertion / skew (ns)
+     - setup ss / hold ff (ns)
+     - clock cells
+     - hold buffers
+   * - ``cts_root_port``
+     - stock builder
+     - 4.97 / 1.85
+     - 1.98 / 0.76
+     - +1.44 / +0.09
+     - 1,338
+     - 722
+   * - ``cts_inv_tree``
+     - own inverter trunk, clkbuf middles and leaves
+     - 3.80 / 0.98
+     - 1.61 / 0.46
+     -
+     - 353
+     -
+   * - ``cts_inv_leaves``
+     - inverter middles and leaves, buffers ahead of gates
+     - 3.67 / 0.48
+     - 1.57 / 0.28
+     -
+     - 775
+     -
+   * - ``cts_sized``
+     - stages sized from load, one port inverter
+     - 3.59 / 0.45
+     - 1.54 / 0.25
+     -
+     - 736
+     -
+   * - ``cts_moved_up``
+     - heaviest groups two inverters higher
+     - 3.26 / 0.32
+     - 1.39 / 0.18
+     - +1.99 / +0.10
+     - 610
+     - 96
+   * - ``cts_all_at_taps``
+     - every gate at its tap
+     - 3.48 / 0.44
+     - 1.48 / 0.22
+     - +1.59 / +0.09
+     - 693
+     - 115
+   * - ``cts_gates_at_taps``
+     - moved-up groups kept, other gates at their taps (kept)
+     - 3.28 / 0.35
+     - 1.39 / 0.18
+     - +1.24 / +0.10
+     - 621
+     - 92
+
+``cts_moved_up`` times better, but its idle power was 16.9% of full load
+against 15.6% for ``cts_gates_at_taps`` (19.0% with the stock tree), because
+the long wires from each tap to its gate's flops then toggle in idle. The
+kept tree reads 1.94 / 0.22 ns at tt. After global route (with the antenna
+diodes that the check first took for sinks) it read 2.95 / 0.28 ns at ss and
+1.23 / 0.13 ns at ff, with setup +0.75 ns and hold +0.09 ns, against -0.48 and
++0.05 ns for the stock tree.
+
+Not checked in these trials: routed and extracted parasitics, and the rule
+that trunks above pin access lie on met4 and met5; both are judged on the
+final database. Balancing reads the check's met3 wire estimate, since that is
+what the check reads before extraction. Idle power still misses 15%.
