@@ -20,7 +20,7 @@ ANTENNA_INPUTS   := flow/common.tcl flow/antennas.tcl
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
-.PHONY: synth floorplan place cts grt route final gds place-picture flow-ci check-floorplan check-early
+.PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
 
 synth: build/synth/depth_cal.odb
 floorplan: build/floorplan/depth_cal.odb
@@ -120,6 +120,11 @@ place-picture: build/place/depth_cal.png
 build/place/depth_cal.png: build/place/depth_cal.odb scripts/layout_image.py
 	echo 'read_db build/place/depth_cal.odb; write_def build/place/depth_cal.def' | $(OPENROAD) -no_init -exit
 	klayout -zz -r scripts/layout_image.py -rd def_file=build/place/depth_cal.def -rd png_file=$@
+
+final-picture: build/final/depth_cal.png
+
+build/final/depth_cal.png: build/final/depth_cal.odb scripts/layout_image.py
+	klayout -zz -r scripts/layout_image.py -rd def_file=build/final/depth_cal.def -rd png_file=$@
 
 # CHECKS
 check-floorplan: build/place/depth_cal.odb

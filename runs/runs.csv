@@ -12,3 +12,13 @@ cts_no_balance,cf652b5,3,clock tree and repair,55524,46,1.44,0.00,0.09,,,2382629
 cts_macro_clusters,cf652b5,3,clock tree and repair,56131,47,0.97,0.00,0.09,,,2389639,cts.rst
 cts_buffer_distance,cf652b5,3,clock tree and repair,56117,47,0.33,0.00,0.10,,,2390153,cts.rst
 grt_trial,cf652b5,3,global route,55636,47,0.28,0.00,0.07,0,,,grt_trial.rst
+cts_scan_free,5473eff,3,global route,,,-0.48,,0.05,0,,,scan_enable.rst
+cts_scan_tree,b030f25,3,clock tree and repair,,,1.44,0.00,0.09,,,,scan_enable.rst
+route_stock_1,b030f25,3,detailed route (stopped in antenna repair),,,,,,0,0,,cts_tree.rst
+route_stock_2,b030f25,3,detailed route (stopped in antenna repair),,,,,,0,0,,cts_tree.rst
+cts_inv_tree,b030f25,3,clock tree (no repair),,,,,,,,,cts_tree.rst
+cts_inv_leaves,b030f25,3,clock tree (no repair),,,,,,,,,cts_tree.rst
+cts_sized,b030f25,3,clock tree (no repair),,,,,,,,,cts_tree.rst
+cts_moved_up,b030f25,3,clock tree and repair,,,1.99,,0.10,,,,cts_tree.rst
+cts_all_at_taps,b030f25,3,clock tree and repair,,,1.59,,0.09,,,,cts_tree.rst
+cts_gates_at_taps,95e2e77,3,clock tree and repair,,,1.24,,0.10,,,,cts_tree.rst

@@ -32,7 +32,7 @@ cells = layout.layer(pya.LayerInfo(1000, 0, "cells"))
 macros = layout.layer(pya.LayerInfo(1001, 0, "macros"))
 scale = layout.dbu * units
 for master, x, y, orientation in re.findall(r"- \S+ (\S+) .*?\+ (?:PLACED|FIXED|FIRM) \( (-?\d+) (-?\d+) \) (\S+)", components):
-    if master not in sizes or "tapvpwrvgnd" in master:
+    if master not in sizes or "tapvpwrvgnd" in master or "__fill_" in master:
         continue
     width, height = sizes[master]
     if orientation in ("E", "W", "FE", "FW"):
