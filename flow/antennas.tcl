@@ -7,13 +7,42 @@ set start [clock seconds]
 # ANTENNAS
 # The kit's SRAM abstracts carry the gate area set by scripts/sram_views.tcl,
 # so the nets into the macros are judged as well. Each round reroutes what the
-# repair changed.
-set_routing_layers -signal met1-met5 -clock met4-met5
+# repair changed. The repair's own global routing keeps signals on met1 to
+# met4 (with met5 open it hopped 75 signal nets onto met5), and its diodes
+# are legalized again with padding, since it placed 22 of them in padding
+# sites. A cell that legalization moves loses the wires of its nets.
+proc cell_places {} {
+  set places [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set places [$inst getName] [$inst getLocation]
+  }
+  return $places
+}
+
 set route_args [list -output_drc build/route/drc.rpt -verbose 1]
 set rounds 0
 while {[check_antennas] && $rounds < 4} {
   set_padding
+  set_routing_layers -signal met1-met4 -clock met4-met5
+  set before [cell_places]
   repair_antennas
+  detailed_placement
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "cells moved by legalization: $moved"
+  set_routing_layers -signal met1-met5 -clock met4-met5
   detailed_route {*}$route_args
   incr rounds
 }

@@ -47,6 +47,7 @@ INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_antennas  = $(ANTENNA_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
+INPUTS_extract   = flow/common.tcl flow/extract.tcl
 INPUTS_gds       = $(GDS_INPUTS)
 
 .PHONY: FORCE
@@ -94,8 +95,11 @@ build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
 
 # ECO
 # The last timing misses, repaired on the routed database.
-build/final/depth_cal.odb: build/route/depth_cal.odb $(STAMPS)/final.sum
+build/final/route.spef: build/route/depth_cal.odb $(STAMPS)/extract.sum
 	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/extract.log -exit flow/extract.tcl
+
+build/final/depth_cal.odb: build/final/route.spef $(STAMPS)/final.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
 
 # GDS

@@ -23,7 +23,7 @@ $(BUILD)/views/depth_cal.gds: $(BUILD)/gds/depth_cal.gds flow/views.tcl flow/com
 OWN_SIGNOFF_CHECKS := check-scan check-xcheck check-macro-pins check-clock-tree check-gating \
                       check-idle-power check-compliance
 
-signoff: views
+signoff: $(BUILD)/gds/depth_cal.gds
 	@rm -f $(BUILD)/signoff.rc; \
 	{ $(SIGNOFF) run signoff/depth_cal.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.rc; } & \
