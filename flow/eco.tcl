@@ -30,8 +30,8 @@ foreach corner {slow fast} {
 puts "routed, extracted:"
 report_worst_slack -max
 report_worst_slack -min
-set setup_slack [sta::worst_slack_cmd max]
-set hold_slack [sta::worst_slack_cmd min]
+set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
+set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # REPAIR
 # The margins stand in for the difference between this extraction and
