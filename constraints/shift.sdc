@@ -6,3 +6,4 @@ source /opt/signoff/sdc.tcl
 source $constraints_dir/resets.sdc
 source $constraints_dir/scan.sdc
 source $constraints_dir/ports_idle.sdc
+source $constraints_dir/temp_shift.sdc

@@ -34,7 +34,9 @@ the specification carries its fix. The last column names the testbench run
      - medium
      - That port-1 read waits one cycle. Walkers have 64 pixels of slack per
        word.
-     - ``test=config``; gate-level simulation with the kit's model (pending)
+     - ``test=config``; sign-off's gate-level runs on the synthesized and the
+       routed netlist in ``signoff_1``, with the project's SRAM model, which
+       returns unknown data on that collision
    * - 3
      - Walkers not primed after reset or after a short line
      - ``s_axis_tready`` rises at reset release and pixel (0,0) reaches stage 2
@@ -91,7 +93,9 @@ the specification carries its fix. The last column names the testbench run
      - The flow reads a Liberty copy without that limit, the SDC sets the
        transition that the driving flops reach, and sign-off lists the pins
        under ``[[timing.macro_pin]]``.
-     - sign-off electrical items on the routed run (pending)
+     - sign-off electrical items in ``signoff_1``: the 152 listed pins are
+       held to the SDC's 0.75 ns, and address pins of the coefficient SRAM
+       reached 0.82 ns there (repaired in the ECO stage, run ``signoff_2``)
    * - 9
      - A stall during a grid read loses the word
      - The stall rises one edge after a read was issued. The capture flop
@@ -101,7 +105,7 @@ the specification carries its fix. The last column names the testbench run
      - Reads, capture flops and word buffers run on the read's own timing and
        clock-gate enable, never the pipeline stall.
      - ``test=backpressure`` (a stall at every phase of a 64-pixel word
-       period); gate-level simulation (pending)
+       period); sign-off's gate-level runs in ``signoff_1``
    * - 10
      - ``temp_ack`` high during a reset of ``clk`` alone
      - The acknowledge synchronizer was reset only by ``rst_temp_n``, so an

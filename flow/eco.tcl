@@ -1,9 +1,8 @@
 source flow/common.tcl
 source flow/scan_free.tcl
 
-# The last setup and hold misses of the routed database are repaired on
-# extracted parasitics, and only the nets that the repair touched are routed
-# again. With nothing to repair the database passes through unchanged.
+# The last misses of the routed database are repaired on extracted
+# parasitics, and only the nets that the repair touched are routed again.
 set fast_lib $kit_lib_dir/sky130_fd_sc_hd__ff_n40C_1v95.lib
 define_corners slow fast
 foreach corner {slow fast} lib [list $slow_lib $fast_lib] {
@@ -30,86 +29,101 @@ foreach corner {slow fast} {
 puts "routed, extracted:"
 report_worst_slack -max
 report_worst_slack -min
-set setup_slack [expr {[sta::worst_slack_cmd max] * 1e9}]
-set hold_slack [expr {[sta::worst_slack_cmd min] * 1e9}]
 
 # REPAIR
-# The margins stand in for the difference between this extraction and
-# sign-off's.
+# Routed wire is longer and more resistive than the estimates that repair
+# used before, so slew and capacitance are repaired again on the extracted
+# parasitics, output ports get their buffers, and clock drivers that miss
+# the typical-corner clock slew go one size up. The timing margins stand in
+# for the difference between this extraction and sign-off's.
 set setup_margin 0.05
 set hold_margin 0.05
-if {$setup_slack < $setup_margin || $hold_slack < $hold_margin} {
-  set before [dict create]
-  foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+set upsized [list]
+set channel [open build/final/clock_drivers.txt r]
+foreach line [split [string trim [read $channel]] \n] {
+  if {$line ne ""} {
+    lappend upsized [lindex $line 0]
   }
-  set net_pins [dict create]
-  foreach net [$block getNets] {
-    dict set net_pins [$net getName] [llength [$net getITerms]]
-  }
+}
+close $channel
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+}
+set net_pins [dict create]
+foreach net [$block getNets] {
+  dict set net_pins [$net getName] [llength [$net getITerms]]
+}
 
-  remove_fillers
-  global_route -start_incremental
-  if {$setup_slack < $setup_margin} {
-    repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+remove_fillers
+global_route -start_incremental
+buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+foreach name $upsized {
+  set inst [$block findInst $name]
+  if {[regexp {^(sky130_fd_sc_hd__clk(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> base size] && $size < 16} {
+    replace_cell [sta::find_instance $name] ${base}_[expr {$size * 2}]
   }
-  repair_timing -hold -hold_margin $hold_margin
+}
+repair_design
+repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
+repair_timing -hold -hold_margin $hold_margin
+set_padding
+detailed_placement
+
+# Nets on a new, resized or moved cell, and nets that gained or lost a
+# pin, lose their wires; the router would keep them otherwise.
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
+  if {[dict exists $before $name] && [dict get $before $name] eq $now} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]])} {
+    dict set touched $name $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "eco: [dict size $touched] nets to route again"
+global_route -end_incremental
+
+set fill_masters {}
+foreach size {8 4 2 1} {
+  lappend fill_masters sky130_fd_sc_hd__fill_$size
+}
+set_routing_layers -signal met1-met5 -clock met4-met5
+set route_args [list -output_drc build/final/drc.rpt -verbose 1]
+detailed_route {*}$route_args
+set rounds 0
+while {[check_antennas] && $rounds < 4} {
   set_padding
-  detailed_placement
-
-  # Nets on a new, resized or moved cell, and nets that gained or lost a
-  # pin, lose their wires; the router would keep them otherwise.
-  set touched [dict create]
-  foreach inst [$block getInsts] {
-    set name [$inst getName]
-    set now [list [$inst getLocation] [[$inst getMaster] getName] [$inst getOrient]]
-    if {[dict exists $before $name] && [dict get $before $name] eq $now} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial]} {
-        dict set touched [$net getName] $net
-      }
-    }
-  }
-  foreach net [$block getNets] {
-    set name [$net getName]
-    if {![$net isSpecial] && (![dict exists $net_pins $name] || [dict get $net_pins $name] != [llength [$net getITerms]])} {
-      dict set touched $name $net
-    }
-  }
-  dict for {name net} $touched {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-  }
-  puts "eco: [dict size $touched] nets to route again"
-  global_route -end_incremental
-
-  set fill_masters {}
-  foreach size {8 4 2 1} {
-    lappend fill_masters sky130_fd_sc_hd__fill_$size
-  }
+  set_routing_layers -signal met1-met4 -clock met4-met5
+  repair_antennas
   set_routing_layers -signal met1-met5 -clock met4-met5
-  set route_args [list -output_drc build/final/drc.rpt -verbose 1]
   detailed_route {*}$route_args
-  set rounds 0
-  while {[check_antennas] && $rounds < 4} {
-    set_padding
-    repair_antennas
-    detailed_route {*}$route_args
-    incr rounds
-  }
-  filler_placement $fill_masters
-  global_connect
-  check_placement -verbose
-  if {![design_is_routed]} {
-    error "the design has unrouted nets after the ECO"
-  }
-} else {
-  puts "eco: nothing to repair"
+  incr rounds
+}
+filler_placement $fill_masters
+global_connect
+set_placement_padding -masters [padded_masters] -left 0 -right 0
+set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
+check_placement -verbose
+if {![design_is_routed]} {
+  error "the design has unrouted nets after the ECO"
 }
 
 check_supplies

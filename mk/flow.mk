@@ -8,16 +8,20 @@ RTL_FILES  := $(sort $(wildcard rtl/*.sv))
 SRAM_NAMES := sky130_sram_2kbyte_1rw1r_32x512_8 sky130_sram_1kbyte_1rw1r_32x256_8
 SRAM_VIEWS := $(foreach name,$(SRAM_NAMES),build/sram/$(name).lib build/sram/$(name).lef)
 SDC_FILES  := $(wildcard constraints/*.sdc)
+# The flow times with the functional SDC and what it sources; the shift
+# mode's files reach only sign-off and the views.
+FUNC_SDC_FILES := $(addprefix constraints/,func.sdc clocks_func.sdc electrical.sdc resets.sdc \
+                    stream.sdc temp.sdc scan_idle.sdc)
 
 SYNTH_INPUTS     := $(RTL_FILES) flow/config.mk flow/synth.tcl scripts/sram_views.tcl
 FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins.tcl \
-                    flow/pdn.tcl flow/scan_swap.tcl $(SDC_FILES)
-PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(SDC_FILES)
-CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/cts.tcl $(SDC_FILES)
-GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(SDC_FILES)
+                    flow/pdn.tcl flow/scan_swap.tcl $(FUNC_SDC_FILES)
+PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FUNC_SDC_FILES)
+CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/cts.tcl $(FUNC_SDC_FILES)
+GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(FUNC_SDC_FILES)
 ROUTE_INPUTS     := flow/common.tcl flow/route.tcl
 ANTENNA_INPUTS   := flow/common.tcl flow/antennas.tcl
-FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(SDC_FILES)
+FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -48,6 +52,7 @@ INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_antennas  = $(ANTENNA_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_extract   = flow/common.tcl flow/extract.tcl
+INPUTS_clock_slew = flow/common.tcl flow/clock_slew.tcl $(FUNC_SDC_FILES)
 INPUTS_gds       = $(GDS_INPUTS)
 
 .PHONY: FORCE
@@ -99,7 +104,10 @@ build/final/route.spef: build/route/depth_cal.odb $(STAMPS)/extract.sum
 	@mkdir -p $(dir $@)
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/extract.log -exit flow/extract.tcl
 
-build/final/depth_cal.odb: build/final/route.spef $(STAMPS)/final.sum
+build/final/clock_drivers.txt: build/final/route.spef $(STAMPS)/clock_slew.sum
+	$(OPENROAD) -no_init -log build/final/clock_slew.log -exit flow/clock_slew.tcl
+
+build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
 
 # GDS

@@ -62,22 +62,33 @@ dict for {name inst} $wanted {
   }
 }
 
+# ANNOTATION
+# The summary counts a pin once for each time it is annotated, so its
+# unannotated figure wraps below zero. Pins are counted here instead: every
+# signal pin of every cell, less those that the report lists as unannotated.
 sta::redirect_string_begin
-report_activity_annotation
+report_activity_annotation -report_unannotated
 set annotation [sta::redirect_string_end]
-set annotated 0
-set unannotated ""
+set listing 0
+set unannotated 0
 foreach line [split $annotation \n] {
-  if {[regexp {^\s*(\w+)\s+(\d+)\s*$} $line -> source count]} {
-    if {$source eq "unannotated"} {
-      set unannotated $count
-    } else {
-      incr annotated $count
+  if {[regexp {^Unannotated pins:} $line]} {
+    set listing 1
+  } elseif {$listing && [regexp {^\s+\S+\s*$} $line]} {
+    incr unannotated
+  }
+}
+set pins 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] || [$iterm isOutputSignal]} {
+      incr pins
     }
   }
 }
-if {$annotated == 0 || $unannotated eq ""} {
-  puts "ERROR cannot read the activity annotation:\n$annotation"
+set annotated [expr {$pins - $unannotated}]
+if {!$listing || $annotated <= 0} {
+  puts "ERROR cannot read the activity annotation:\n[string range $annotation 0 2000]"
   exit 1
 }
 

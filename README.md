@@ -10,84 +10,101 @@ temperature bins. It runs at one pixel per clock at 80 MHz in sky130
 (sky130_fd_sc_hd), with six 512x32 and one 256x32 SRAM macro, as one flat
 block.
 
-![Placed layout at POLY_DEGREE 3: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band](runs/place_d3.png)
+![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the placed design of run `place_d3` (commit 8aae311); the
-design is not routed yet.
+The picture is the routed design of run `signoff_1` (commit fd16472).
+
+**The design is not signed off.** The first whole sign-off run (`signoff_1`)
+ended in SIGNOFF FAIL: 26 checks passed, DRC and LVS among them, and
+electrical, slack (hold in shift mode) and clocks (slew at tt) failed. The
+fixes for all three are in the ECO stage and the shift SDC; their run is
+described under Status.
 
 ## Targets and results
 
-Figures come from commit 8aae311 (`POLY_DEGREE` 3) unless the row says
-otherwise. Placement figures have ideal clocks and no routing.
+Figures come from run `signoff_1` (commit fd16472) unless the row says
+otherwise. The SRAMs have only a typical timing view, so paths through them
+and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +2.06 ns, TNS 0 | `place_d3` (detailed placement) | met at placement; no clock tree, routing or other corner yet |
-| placed slack target | no worse than -0.6 ns | +2.06 ns | `place_d3` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | bench `test=workload` | met at RTL |
-| latency | at most 28 cycles | 22 | bench `test=workload` | met at RTL |
-| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 53,568 placed logic cells | `place_d3` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% | `place_d3` | met |
-| outline | 3:2 rectangle | 2828.1 x 1885.4 um | `place_d3` | met |
-| scan | eight chains | 8 chains, 5,290 flops (661 or 662 a chain; chain 7 holds the 17 `clk_temp` flops and one lockup latch), all shifting | `place_d3`, `make check-scan` | met at placement |
-| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | sign-off coverage at commit 188d4e1 | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | sign-off mutants at commit eb14562 | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns | 1.85 ns, 4.39 ns at ss; 0.77 ns, 1.76 ns at ff (tree's estimated parasitics) | `cts_root_port` (commit 3c58cb5) | missed |
-| setup and hold after the tree | 0 ns | setup +1.44 ns at ss, hold +0.09 ns at ff; +0.28 and +0.07 ns at global route, no overflow | `cts_root_port`, `grt_trial` | met before detailed routing |
-| static IR drop | 3% per rail | not measured | | open |
-| idle power | 15% of full load | 20.1% on the clock-tree database, from a gate-level workload whose phase field mismatches (see Open) | `make check-idle-power` on `cts_root_port` | open |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` on `place_d3` and `cts_root_port` | met before routing |
-| manufacturability rules | zero violations | padding 0 of 7,558 cells; 47 band hits, all the flow's met5 routing blockages; trunks and signal layers need the routed design | `make check-compliance` on `cts_root_port` | open |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.857 ns (both modes, three corners, extracted, 5% OCV) | `signoff_1` | met |
+| hold | 0 ns | func met at every corner; shift -0.829 ns at ss on 13 paths into the temperature reading register | `signoff_1` | missed, fix in the shift SDC |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_1` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_1` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 58,949 placed and routed (no taps or fill) | `signoff_1` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 46.4% routed | `place_d3`, `signoff_1` | met |
+| outline | 3:2 rectangle | 2828.1 x 1885.4 um | `signoff_1` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.373 / 2.930 ns at ss, 0.205 / 1.720 at tt, 0.144 / 1.210 at ff | `make check-clock-tree`, `signoff_1` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 222 ps on 135 of 5,291 pins | `signoff_1` | missed, fix in the ECO stage |
+| slew, capacitance, port buffers | Liberty, SDC | 2,981 pins over 0.75 ns at ss, 13 over capacitance, 61 ports unbuffered | `signoff_1` | missed, fix in the ECO stage |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) | `signoff_1` | met |
+| idle power | 15% of full load | 14.5% (4.72 of 32.57 mW standard-cell power) | `make check-idle-power` in `signoff_1` | met, but see the annotation weakness below |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_1` | met |
+| manufacturability rules | zero violations | padding 0, bands 0; 215 trunk nets with wire below met4, 76 signal nets on met5 | `make check-compliance` in `signoff_1` | missed |
+| DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_1` | met |
+| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_1` | met |
+| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_1`, and CI | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff_1`, and CI | met |
+
+Every miss stands in `signoff/pending` with its figure.
 
 ## Status
+
+The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
+a report, a review or a failing test.
 
 Closed:
 
 - The specification, interface and design review in `doc/`, with every review
   finding fixed in the design and named to the testbench run that shows it.
-- The RTL at full size. The bench passes all twelve runs, and sign-off's
-  lock, design, bench and mutants checks pass in CI.
-- The flow through detailed placement on the designed floorplan, with placed
-  setup slack inside the target at ss.
-- Own checks: flops at SRAM pins carry no asynchronous reset
-  (`make check-macro-pins`), scan shift through all eight chains
-  (`make check-scan`) and a four-state simulation with no unknown control
-  output after reset (`make check-xcheck`). Each was seen to fail on a bad
-  input.
+- The RTL at full size. The bench passes all twelve runs on the RTL and, in
+  sign-off's gatesim, on the synthesized and the routed netlist from three
+  random starts and from all ones. Coverage and mutants pass in CI.
+- The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
+  placement, an own clock tree (`runs/cts_tree.rst`), global and detailed
+  routing, antenna repair, fill, an ECO stage on extracted parasitics and the
+  GDS. In `signoff_1` the command passed lock, design, size, bench, coverage,
+  structure, equiv, crossings, grid, placement, antenna, parasitics, corners,
+  macros, gatesim, routing, constrained, exceptions, sdc, power, mutants, rtl,
+  ir, lvs, drc and goals.
+- Own checks on the routed design: skew and insertion, gating share, idle
+  power, scan shift, four-state simulation, macro-pin flops.
 
 Open:
 
-- The clock tree misses skew (1.85 ns against 0.6 ns) and insertion
-  (4.39 ns against 3.5 ns) at ss. The upper tree that feeds the 106 clock
-  gates and the SRAM clock pins is overloaded, and small gated branches get
-  up to 1.2 ns of balancing buffers (`runs/cts.rst`). The next step is an
-  own upper tree to the gates and SRAMs.
-- Detailed routing, GDS, hand-off views and the whole `signoff` run in
-  modes `func` and `shift`. The design is not signed off. `make signoff` is not
-  written yet.
-- The own checks for skew and insertion, gating, idle power and the
-  compliance report are written and each was seen to fail on a bad input,
-  but none has been judged on a routed design. The compliance report counts
-  the met5 routing blockages over the bands as block shapes; they must be
-  taken out of the final database after routing.
-- The gate-level workload that the idle-power check simulates (Verilator, the
-  placed and clock-tree netlists) gives output beats whose phase field
-  differs from the expected stream, while amplitude and confidence match.
-  It is not yet known whether the netlist or that simulation is at fault;
-  sign-off's own gate simulation has not run. Until this is settled the idle
-  power figure is not valid.
-- Gate-level simulation of the bench (sign-off's `gatesim`) has not run.
-- The cell count is 45% above the plan's estimate. The area synthesis script
-  with parallel-prefix adders is what closes the CORDIC at ss; the speed
-  script gives about 47,000 placed cells at degree 5 but misses by 2 ns
-  (`runs/synth_adders.rst`).
-- Known weaknesses: three mutants in the grid walkers survive (a spare word
-  fetch past the end of a row and a slope reload at the last column); they
-  change nothing at the ports. Another mutant draw (`--seed 2`) catches 25
-  of 30 over all modules, below the bar of 26; its survivors act only in test
-  mode, are equivalent, or move timing that the specification leaves open.
-  The scan simulation uses ideal clocks, so it does not judge the lockup
-  latch's timing.
+- Run `signoff_2`: the ECO stage with output buffers, slew repair on
+  extracted parasitics and larger drivers for 13 clock leaf nets, and the
+  shift SDC's hold waiver on the temperature reading register. Its figures
+  replace those of `signoff_1` above once it has run.
+- Compliance: 215 of 377 clock trunk nets have wire on met1 to met3 more than
+  5 um from a pin, because short trunk nets are routed inside one or two
+  global-route cells where their guides allow the lower layers. 76 signal
+  nets have wire on met5, because the detailed router runs with met5 open so
+  that it can finish the clock trunks there. A fix for the second is to
+  block met5 during detailed routing everywhere outside the clock nets'
+  met5 guides; neither is built yet.
+- The cell count is 59% above the plan's estimate, below the locked ceiling.
+  The area synthesis script with parallel-prefix adders is what closes the
+  CORDIC at ss (`runs/synth_adders.rst`).
+- Metal density is not checked (the command leaves it out by default).
+
+Known weaknesses:
+
+- Three mutants in the grid walkers survive (a spare word fetch past the end
+  of a row and a slope reload at the last column); they change nothing at the
+  ports. Another mutant draw (`--seed 2`) catches 25 of 30 over all modules,
+  one below the bar.
+- The idle-power check printed an annotation share of 868% in `signoff_1`:
+  it read the summary of `report_activity_annotation`, which counts a pin
+  once for each annotation. Its 99% gate judged nothing in that run. The
+  script now counts pins itself; that version has not yet run on a routed
+  design.
+- The scan simulation uses a 1 ns clock-to-output on flops and no other
+  delay, so it does not judge the lockup latch's timing (sign-off's shift
+  mode does).
+- Ten registers that synthesis removed as constants are listed under
+  `[[retimed]]`, so what they feed rests on sign-off's random runs.
 
 There is no flat-timing script: the design is one flat level.
 
@@ -101,22 +118,25 @@ There is no flat-timing script: the design is one flat level.
 | `flow/`, `scripts/`, `mk/` | synthesis settings, the Tcl stages of the physical flow, own checks, make rules |
 | `signoff/` | sign-off configuration, the specification's locked limits, open items |
 | `doc/` | specification, interface, design review |
-| `runs/` | run table, run records, layout pictures, report excerpts |
+| `runs/` | run table, run records, sign-off figures, layout pictures, report excerpts |
 
 ## Tools
 
 The project needs the machine's `signoff` command (its verdict is the
 sign-off), OpenROAD with OpenROAD-flow-scripts at `$FLOW_HOME`, Yosys,
-Verilator, Icarus Verilog, KLayout, Python 3 and the sky130A PDK at
-`$PDK_ROOT` with the sky130 SRAM macros.
+Verilator, Icarus Verilog, KLayout, Magic and Netgen (through `signoff`),
+Python 3 and the sky130A PDK at `$PDK_ROOT` with the sky130 SRAM macros.
 
 ## Commands
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the flow through placement with its checks and `signoff run --early`, and the macro-pin check |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its checks and `signoff run --early`, the macro-pin, scan shift and four-state checks |
+| `make signoff` | the flow from RTL to GDS, then the whole `signoff` run and every own check side by side (about an hour after the flow); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at three corners (one session each), netlist, SPEF, SDC by mode |
+| `make synth floorplan place cts grt route final gds` | the flow, one saved database per stage under `build/` |
+| `make final-picture` | the layout picture of the final database |
 | `make bench` | sign-off's lock, design and bench checks only |
 | `make cases` | regenerates `tests/cases/` from the reference model |
-| `make synth floorplan place` | the flow, one saved database per stage under `build/` |
-| `make check-floorplan check-early` | floorplan and scan targets on the placed design; `signoff run --early` on it |
-| `make check-macro-pins check-scan check-xcheck` | the project's own checks listed under Status |
+| `make check-clock-tree check-gating check-idle-power check-compliance` | own checks on the final database |
+| `make check-floorplan check-early check-macro-pins check-scan check-xcheck` | floorplan, scan, macro-pin and four-state checks |
