@@ -34,7 +34,7 @@ and the power and IR figures are estimates.
 | latency | at most 28 cycles | 22 | `signoff_1` goals | met |
 | cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 58,949 placed and routed (no taps or fill) | `signoff_1` | above the estimate, below the ceiling |
 | utilization | 45% at global placement | 45.1% at placement, 46.4% routed | `place_d3`, `signoff_1` | met |
-| outline | 3:2 rectangle | 2828.1 x 1885.4 um | `signoff_1` | met |
+| outline | 3:2 rectangle | 2801.1 x 1867.4 um (the die is sized from the cell area; 2828.1 x 1885.4 um was the degree-5 die) | `signoff_1` | met |
 | clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.373 / 2.930 ns at ss, 0.205 / 1.720 at tt, 0.144 / 1.210 at ff | `make check-clock-tree`, `signoff_1` | met |
 | clock pin slew at tt (sign-off) | 150 ps | 222 ps on 135 of 5,291 pins | `signoff_1` | missed, fix in the ECO stage |
 | slew, capacitance, port buffers | Liberty, SDC | 2,981 pins over 0.75 ns at ss, 13 over capacitance, 61 ports unbuffered | `signoff_1` | missed, fix in the ECO stage |
