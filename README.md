@@ -12,42 +12,46 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_1` (commit fd16472).
+The picture is the routed design of run `signoff_2` (commit e5a6755).
 
-**The design is not signed off.** The first whole sign-off run (`signoff_1`)
-ended in SIGNOFF FAIL: 26 checks passed, DRC and LVS among them, and
-electrical, slack (hold in shift mode) and clocks (slew at tt) failed. The
-fixes for all three are in the ECO stage and the shift SDC; their run is
-described under Status.
+**The design is not signed off.** The latest whole sign-off run,
+`signoff_2`, ended in SIGNOFF FAIL: 25 checks passed, DRC and LVS among them.
+Antenna failed on one net, and electrical and clocks failed under rows of
+`signoff/pending`. Slack failed there too, on one shift-mode hold path that
+the committed shift SDC now waives; a slack-only run on that database with
+it passed (`slack_check`). The own compliance report fails on all four
+rules. The causes and the next fixes are under Open.
 
 ## Targets and results
 
-Figures come from run `signoff_1` (commit fd16472) unless the row says
+Figures come from run `signoff_2` (commit e5a6755) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through them
 and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.857 ns (both modes, three corners, extracted, 5% OCV) | `signoff_1` | met |
-| hold | 0 ns | func met at every corner; shift -0.829 ns at ss on 13 paths into the temperature reading register | `signoff_1` | missed, fix in the shift SDC |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_1` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_1` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 58,949 placed and routed (no taps or fill) | `signoff_1` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 46.4% routed | `place_d3`, `signoff_1` | met |
-| outline | 3:2 rectangle | 2801.1 x 1867.4 um (the die is sized from the cell area; 2828.1 x 1885.4 um was the degree-5 die) | `signoff_1` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.373 / 2.930 ns at ss, 0.205 / 1.720 at tt, 0.144 / 1.210 at ff | `make check-clock-tree`, `signoff_1` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 222 ps on 135 of 5,291 pins | `signoff_1` | missed, fix in the ECO stage |
-| slew, capacitance, port buffers | Liberty, SDC | 2,981 pins over 0.75 ns at ss, 13 over capacitance, 61 ports unbuffered | `signoff_1` | missed, fix in the ECO stage |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) | `signoff_1` | met |
-| idle power | 15% of full load | 14.5% (4.72 of 32.57 mW standard-cell power) | `make check-idle-power` in `signoff_1` | met, but see the annotation weakness below |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_1` | met |
-| manufacturability rules | zero violations | padding 0, bands 0; 215 trunk nets with wire below met4, 76 signal nets on met5 | `make check-compliance` in `signoff_1` | missed |
-| DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_1` | met |
-| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_1` | met |
-| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_1`, and CI | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff_1`, and CI | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +1.134 ns (both modes, three corners, extracted, 5% OCV) | `signoff_2` | met |
+| hold | 0 ns | +0.014 ns with the committed shift SDC; -0.754 ns on one shift-mode path without its second waiver | `slack_check`, `signoff_2` | met in `slack_check` only |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_2` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_2` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,123 placed and routed (no taps or fill) | `signoff_2` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 46.4% routed | `place_d3`, `signoff_2` | met |
+| outline | 3:2 rectangle | 2801.1 x 1867.4 um | `signoff_2` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.371 / 2.928 ns at ss, 0.204 / 1.720 at tt, 0.144 / 1.211 at ff | `make check-clock-tree` in `signoff_2` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 222 ps on 153 of 5,291 pins | `signoff_2` | missed |
+| slew, capacitance, port buffers | Liberty, SDC | 765 pins over 0.75 ns at ss (median 0.766 ns, worst 5.45 ns on one met5 net), 4 over capacitance, every port buffered | `signoff_2` | missed |
+| antenna | clean | one net (the met5 net above) | `signoff_2` | missed |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) | `signoff_2` | met |
+| idle power | 15% of full load | 14.5% (4.73 of 32.64 mW standard-cell power, activity on 99.97% of pins) | `make check-idle-power` in `signoff_2` | met |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_2` | met |
+| manufacturability rules | zero violations | trunks 217 nets, padding 4, bands 168 shapes, signals 121 nets (`signoff_1`: 215, 0, 0, 76) | `make check-compliance` in `signoff_2` | missed |
+| DRC, LVS | clean | clean (DRC 21 min, LVS 10 min) | `signoff_2` | met |
+| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_2` | met |
+| coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_2`; a CI step since e39ace7 | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff_2`; a CI step | met |
 
-Every miss stands in `signoff/pending` with its figure.
+Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
+and `runs/signoff_2.rst` hold the tool's lines and the causes.
 
 ## Status
 
@@ -64,27 +68,36 @@ Closed:
 - The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
   placement, an own clock tree (`runs/cts_tree.rst`), global and detailed
   routing, antenna repair, fill, an ECO stage on extracted parasitics and the
-  GDS. In `signoff_1` the command passed lock, design, size, bench, coverage,
-  structure, equiv, crossings, grid, placement, antenna, parasitics, corners,
-  macros, gatesim, routing, constrained, exceptions, sdc, power, mutants, rtl,
-  ir, lvs, drc and goals.
+  GDS. In `signoff_2` the command passed lock, design, size, bench, coverage,
+  structure, equiv, crossings, parasitics, corners, placement, grid, macros,
+  constrained, sdc, exceptions, gatesim, power, routing, mutants, ir, rtl,
+  lvs, drc and goals.
 - Own checks on the routed design: skew and insertion, gating share, idle
   power, scan shift, four-state simulation, macro-pin flops.
 
 Open:
 
-- Run `signoff_2`: the ECO stage with output buffers, slew repair on
-  extracted parasitics and larger drivers for 13 clock leaf nets, and the
-  shift SDC's hold waiver on the temperature reading register. Its figures
-  replace those of `signoff_1` above once it has run.
-- Compliance: 215 of 377 clock trunk nets have wire on met1 to met3 more than
-  5 um from a pin, because short trunk nets are routed inside one or two
-  global-route cells where their guides allow the lower layers. 76 signal
-  nets have wire on met5, because the detailed router runs with met5 open so
-  that it can finish the clock trunks there. A fix for the second is to
-  block met5 during detailed routing everywhere outside the clock nets'
-  met5 guides; neither is built yet.
-- The cell count is 59% above the plan's estimate, below the locked ceiling.
+- Signals and bands on met5: the detailed router runs with met5 open so that
+  it can finish the clock trunks there, and it took met5 for 76 signal nets
+  in the route stage. The ECO then routed after the band blockages had been
+  deleted, which added more signal nets on met5 (121 in all) and 168 shapes
+  in the bands, and left one long met5 net to the coefficient SRAM that
+  breaks the antenna rule and reaches 5.45 ns of slew. The next step is to
+  block met5 during every detailed route outside the clock nets' met5 guides,
+  and to put the band blockages back around the ECO's routing.
+- Trunks below met4: 217 of 377 clock trunk nets have wire on met1 to met3
+  more than 5 um from a pin. Short trunk nets route inside one or two
+  global-route cells, where their guides allow the lower layers.
+- Slew: 765 pins end slightly over 0.75 ns at ss (median 0.766 ns), because
+  the ECO's repair reads slightly lower slews on the flow's extraction than
+  sign-off does. It needs a slew margin.
+- Clock pin slew at tt: the worst groups already end in clkinv_16, so their
+  up to 30 sinks must be split between two drivers in the clock-tree builder.
+- The ECO's antenna rounds placed four diodes in padding sites; they do not
+  legalize with padding as the antenna stage does.
+- The shift SDC's second waiver (the request synchronizer's first stage) has
+  passed only the slack-only run `slack_check`, not a whole run.
+- The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
 - Metal density is not checked (the command leaves it out by default).
@@ -96,10 +109,9 @@ Known weaknesses:
   ports. Another mutant draw (`--seed 2`) catches 25 of 30 over all modules,
   one below the bar.
 - The idle-power check printed an annotation share of 868% in `signoff_1`:
-  it read the summary of `report_activity_annotation`, which counts a pin
-  once for each annotation. Its 99% gate judged nothing in that run. The
-  script now counts pins itself; that version has not yet run on a routed
-  design.
+  it read the summary of `report_activity_annotation`, whose unannotated
+  count wrapped below zero, so its 99% gate judged nothing in that run. The
+  script now counts pins itself (99.97% in `signoff_2`).
 - The scan simulation uses a 1 ns clock-to-output on flops and no other
   delay, so it does not judge the lockup latch's timing (sign-off's shift
   mode does).
