@@ -93,9 +93,10 @@ the specification carries its fix. The last column names the testbench run
      - The flow reads a Liberty copy without that limit, the SDC sets the
        transition that the driving flops reach, and sign-off lists the pins
        under ``[[timing.macro_pin]]``.
-     - sign-off electrical items in ``signoff_1``: the 152 listed pins are
-       held to the SDC's 0.75 ns, and address pins of the coefficient SRAM
-       reached 0.82 ns there (repaired in the ECO stage, run ``signoff_2``)
+     - sign-off electrical items in ``signoff_1`` and ``signoff_2``: the 152
+       listed pins are held to the SDC's 0.75 ns; address pins of the
+       coefficient SRAM reached 0.82 ns and then 0.80 ns, which stays open
+       with the other slew misses
    * - 9
      - A stall during a grid read loses the word
      - The stall rises one edge after a read was issued. The capture flop
