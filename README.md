@@ -58,6 +58,10 @@ and `runs/signoff_2.rst` hold the tool's lines and the causes.
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
+CI (`.ci/run` on a fresh clone with an empty HOME, commit 80f05ca) printed
+`ci: 6 passed, 0 failed` in 15 minutes, with sign-off's coverage and
+mutants checks among its steps.
+
 Closed:
 
 - The specification, interface and design review in `doc/`, with every review
