@@ -102,3 +102,23 @@ request synchronizer's first stage:
 
 and slack passed all 45 of its items once its pending row was removed. The
 worst hold slack is +0.014 ns; no other check was run with this SDC.
+
+ECO held to met4 (``eco_met4``, not kept)
+-----------------------------------------
+
+One ECO round was tried on the routed database with the router's signal
+range at met1 to met4, the bands blocked again while it routed, a 5% slew
+margin in ``repair_design`` (740 slew violations in its own view; 708 cells
+resized, 20 buffers) and the signal nets with met5 guides marked for the
+incremental global route by moving one pin off and back. The detailed router
+stopped before routing:
+
+.. code-block:: text
+
+   [ERROR DRT-0155] Guide in net cfg_addr\[1\] uses layer met5 (12) that is outside the allowed routing range [met1 (4), met4 (10)] with via access on [li1 (2)].
+
+The incremental global route had left that net's met5 guide in place, so
+moving a pin does not mark a net for it. The change was not kept, and the
+flow stays as it produced ``signoff_2``. The next attempt must give those
+nets new guides, or keep met5 open in the router's range and block it with
+obstructions everywhere outside the clock trunks instead.
