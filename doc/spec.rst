@@ -253,18 +253,126 @@ sensor's line sync at a fixed offset, so the latency is a constant of the
 build and never above 28. Throughput is one pixel per clock over lines and
 subframes, with no bubble between them.
 
-The degree moves the size most, about 3,600 cells per degree as synthesized.
-The plan sized the block at about 37,000 cells at degree 5 and chose the
-degree within 3 to 6 whose placed cell count comes nearest that figure. The
-synthesized count at degree 5 was 57,999 logic cells and 60,899 placed (run
-``place_d5`` in runs/), so the build uses degree 3 (latency 22). Throughput
-and the timing budgets are the same at every degree.
-
 Every multiplier is written out as ``mult_carry_save``: partial products and a
 compression tree, registered as a sum and carry pair. The next stage folds in
 the addend with a 3:2 row and does the carry-propagate add. A whole 16x16
 product with its final add is about 1 ns too long for one stage at the slow
 corner, and a third stage per Horner step would break the latency bound.
+
+Size
+----
+
+The planned size is about 59,000 placed standard cells at degree 3, in place
+of the plan's 37,000 at degree 5. The block has 50,777 logic cells as
+synthesized and 59,123 in the routed design of run ``signoff_2``, without
+taps and fill, on 0.432 mm2 of cell area. The plan's figure matches the stock
+synthesis script (36,800 cells at degree 5, run ``synth_stock``), which maps
+every adder to a ripple chain of the kit's full adders. At ss that mapping
+misses setup by 9.2 ns in the CORDIC, whose stages each hold four 19-bit
+add/subtracts in series. The flow therefore synthesizes with the area script
+and without full-adder extraction, so that every adder is built as a
+parallel-prefix adder. These adders use more and smaller cells for about the
+same cell area. The setting applies to every adder, so the multipliers' final
+adds grow too. The run record *Synthesis script and adder mapping* compares
+the scripts.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - degree
+     - synthesized
+     - placed
+   * - ``synth_stock``, stock script
+     - 5
+     - 36,800
+     - not recorded (setup -9.2 ns before placement)
+   * - ``place_d5``
+     - 5
+     - 57,999
+     - 60,899
+   * - ``place_d3``
+     - 3
+     - 50,777
+     - 53,568
+   * - ``signoff_2``, routed
+     - 3
+     - 50,777
+     - 59,123
+
+The degree moves the size most, about 3,600 synthesized cells per degree.
+The build takes the degree within 3 to 6 whose placed count comes nearest the
+plan, and every legal degree lands above 37,000, so it uses degree 3 (latency
+22). Throughput and the timing budgets are the same at every degree. The
+specification's ceiling is 74,000 cells. The clock tree, timing repair and
+the ECO add the cells between placement and the routed design.
+
+Synthesized logic cells by unit, from the synthesis statistics of the netlist
+that ``signoff_2`` checked (clock gates included, SRAM macros left out):
+
+.. list-table::
+   :header-rows: 1
+
+   * - unit
+     - cells
+     - flops
+     - of which
+   * - ``wiggle_horner``
+     - 10,459
+     - 505
+     - three ``mult_carry_save``, 8,332 cells
+   * - ``cordic_vector``
+     - 8,532
+     - 478
+     -
+   * - ``grid_decoder`` ``u_delay_grid``
+     - 7,657
+     - 963
+     - two row walkers 5,258, SRAM wrappers 442
+   * - ``grid_decoder`` ``u_phase_grid``
+     - 7,586
+     - 963
+     - two row walkers 5,209, SRAM wrappers 442
+   * - ``grid_decoder`` ``u_gain_grid``
+     - 7,540
+     - 963
+     - two row walkers 5,176, SRAM wrappers 442
+   * - ``iq_former``
+     - 4,300
+     - 333
+     - two ``mult_carry_save``, 3,358 cells
+   * - ``coef_interp``
+     - 3,003
+     - 614
+     - SRAM wrapper 219
+   * - ``out_format``
+     - 603
+     - 99
+     -
+   * - ``stream_parser``
+     - 520
+     - 132
+     -
+   * - ``phase_offset``
+     - 496
+     - 203
+     -
+   * - ``temp_if``
+     - 37
+     - 31
+     -
+   * - three ``reset_sync``
+     - 20
+     - 6
+     -
+   * - top level
+     - 24
+     - 0
+     -
+   * - total
+     - 50,777
+     - 5,290
+     - 93 clock gates
 
 Memories
 --------

@@ -66,3 +66,7 @@ min = 1000
 [[goal]]                      # input handshake to output valid: FIGURE latency_cycles
 figure = "bench_latency_cycles"
 max = 28
+
+[[goal]]                      # outline at RTL freeze: 45% starting utilization, 3:2 (2801.1 x 1867.4 um)
+figure = "die_area_um2"
+max = 5240000
