@@ -145,6 +145,8 @@ module depth_cal_tb;
   bit          force_ready     = 1'b0;
 
   bit          checking      = 1'b0;
+  bit          directed_on   = 1'b0;
+  logic [33:0] directed_beats [$];
   int          expect_index  = 0;
   int          beats_seen    = 0;
   bit          dyn_taken     = 1'b0;
@@ -182,7 +184,10 @@ module depth_cal_tb;
         head_first = cycle + 1;
       end
       if (m_axis_tvalid && m_axis_tready) begin
-        check_beat();
+        if (directed_on)
+          directed_beats.push_back({m_axis_tuser, m_axis_tlast, m_axis_tdata});
+        else
+          check_beat();
         head_valid = 1'b0;
       end
       held = m_axis_tvalid && !m_axis_tready;
@@ -550,6 +555,11 @@ module depth_cal_tb;
   endtask
 
   task automatic finish_run();
+    drain_case();
+    report();
+  endtask
+
+  task automatic drain_case();
     int waited;
     force_ready = 1'b1;
     waited = 0;
@@ -566,6 +576,10 @@ module depth_cal_tb;
                                        missing, expected[expect_index][31:0]));
     end
     repeat (200) @(negedge clk);
+    force_ready = 1'b0;
+  endtask
+
+  task automatic report();
     foreach (check_errors[check])
       $display("check %s failed %0d times", check, check_errors[check]);
     $display("%0d output beats checked, %0d errors", beats_seen, errors);
@@ -574,6 +588,188 @@ module depth_cal_tb;
     else
       $display("BENCH FAIL");
     $finish;
+  endtask
+
+  // DIRECTED SCENARIOS
+  // These follow the case in the reset_core run. Their outputs are judged by
+  // rules of the specification, since no case file describes them.
+  localparam int RESET_NS      = 400;
+  localparam int STEP_LIMIT    = 4000;   // cycles for any one step
+  localparam int SET_CYCLES    = 100;    // more than the 64 that an interpolation may take
+  localparam int DIRECTED_ROOM = 40000;  // watchdog cycles added for the scenarios
+
+  localparam logic [3:0]  TARGET_CTRL  = 4'd0;
+  localparam logic [3:0]  TARGET_DELAY = 4'd5;     // pixel delay grid of frequency 0, then 1
+  localparam logic [31:0] CTRL_DELAY   = 32'h4;    // delay map alone, no wiggling correction
+  localparam logic [31:0] ANCHOR_WORD  = 32'h400;  // point 0 at 1024, deltas 1 and 2 zero
+
+  // Samples 3000, 1000, 2000, 1000: I = 2000, Q = 1000 at unit gain
+  localparam logic [63:0] PIXEL_DATA = {4'd0, 12'd1000, 4'd0, 12'd2000, 4'd0, 12'd1000, 4'd0, 12'd3000};
+
+  function automatic logic [79:0] pixel_item(bit sof, bit freq, bit last);
+    return {OP_BEAT, 4'd0, last, 1'b0, freq, sof, 4'd0, PIXEL_DATA};
+  endfunction
+
+  function automatic logic [79:0] config_item(logic [3:0] target, logic [8:0] address, logic [31:0] word, bit last);
+    return {OP_BEAT, 4'd0, last, 3'b100, 4'd0, target, 19'd0, address, word};
+  endfunction
+
+  task automatic step_wait(string what, int waited);
+    if (waited > STEP_LIMIT) begin
+      fail("watchdog", $sformatf("%s did not happen in %0d cycles", what, STEP_LIMIT));
+      finish_run();
+    end
+  endtask
+
+  task automatic input_ready();
+    int waited;
+    waited = 0;
+    while (!(s_axis_tready && rst_n)) begin
+      @(negedge clk);
+      step_wait("s_axis_tready after reset", ++waited);
+    end
+  endtask
+
+  // The reset moves 1 ns after a falling edge, clear of the bench's own
+  // sampling and of the rising edge.
+  task automatic core_reset();
+    #1;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    @(negedge clk);
+    input_ready();
+  endtask
+
+  task automatic send_line(bit freq, int length);
+    for (int x = 0; x < length; x++)
+      send_beat(pixel_item(x == 0, freq, x == length - 1));
+  endtask
+
+  task automatic take_reading(logic [11:0] value);
+    int waited;
+    temp_start(value);
+    waited = 0;
+    while (!sensor_done()) begin
+      @(negedge clk);
+      step_wait("temperature handshake", ++waited);
+    end
+  endtask
+
+  task automatic collect(string scenario, int count);
+    int waited;
+    waited = 0;
+    while (directed_beats.size() < count) begin
+      @(negedge clk);
+      step_wait($sformatf("%s: output beat %0d", scenario, directed_beats.size()), ++waited);
+    end
+    repeat (LATENCY_BOUND + 8) @(negedge clk);
+    if (directed_beats.size() != count)
+      fail(scenario, $sformatf("%0d output beats for %0d pixels", directed_beats.size(), count));
+  endtask
+
+  task automatic directed_start();
+    wait_drained();
+    directed_on = 1'b1;
+    directed_beats.delete();
+    ready_mode  = 0;
+    stall_until = 0;
+    force_ready = 1'b0;
+  endtask
+
+  // A core reset drops a coefficient set that was complete but not yet in
+  // use. A later reading must then be in use at the first start of subframe
+  // 64 cycles after its acknowledge, even when the output stalled in between,
+  // because no swap has happened since the reset.
+  task automatic pending_set_reset();
+    localparam int BEFORE = 20;   // beats of the two subframes offered into the stall
+    bit offered;
+    int waited;
+    directed_start();
+    @(negedge clk);
+    core_reset();
+    take_reading(12'h2c0);
+    idle(SET_CYCLES, 1'b1);
+    core_reset();
+
+    stall_until = '1;
+    offered = 1'b0;
+    fork
+      begin
+        send_line(1'b0, 12);
+        send_line(1'b1, 8);
+        offered = 1'b1;
+      end
+    join_none
+    idle(SET_CYCLES, 1'b0);
+    take_reading(12'h4a0);
+    idle(SET_CYCLES, 1'b0);
+    stall_until = 0;
+    waited = 0;
+    while (!offered) begin
+      @(negedge clk);
+      step_wait("the beats offered into the stall", ++waited);
+    end
+    send_line(1'b1, 8);
+    send_line(1'b0, 8);
+
+    collect("pending_set", BEFORE + 16);
+    foreach (directed_beats[index]) begin
+      bit uncorrected;
+      uncorrected = directed_beats[index][29];
+      if (index < BEFORE && !uncorrected)
+        fail("pending_set", $sformatf("beat %0d is corrected, but no reading was taken since the reset", index));
+      if (index >= BEFORE && uncorrected)
+        fail("pending_set", $sformatf("beat %0d is uncorrected, though a reading came %0d cycles before its subframe",
+                                      index, SET_CYCLES));
+    end
+    directed_on = 1'b0;
+  endtask
+
+  // A delay grid write to a resident word, with a core reset in the cycle
+  // after its acceptance or in the next, lands whole or not at all. Lines 0 and 1 of the next
+  // subframe start from the resident word and line 2 reads the row again, so
+  // all three must show one memory state: row 0 at 0 (no write) or at 1024.
+  // With the maps of gain and offset off and equal samples, the output phase
+  // drops by V / 4, and V = 64 (16 - y) when the write landed.
+  task automatic cut_grid_write(bit freq, int delay);
+    logic [13:0] phase [3];
+    logic [13:0] step_1;
+    logic [13:0] step_2;
+    string       scenario;
+    scenario = $sformatf("cut_write_f%0d_%0d", freq, delay);
+    directed_start();
+    @(negedge clk);
+    core_reset();
+    send_beat(config_item(TARGET_CTRL, 9'd0, CTRL_DELAY, 1'b0));
+    for (int address = 0; address < 22; address++)
+      send_beat(config_item(TARGET_DELAY + 4'(freq), 9'(address), 32'd0, address == 21));
+    idle(16, 1'b1);
+
+    send_beat(config_item(TARGET_DELAY + 4'(freq), 9'd0, ANCHOR_WORD, 1'b1));
+    repeat (delay) @(negedge clk);
+    core_reset();
+
+    send_beat(config_item(TARGET_CTRL, 9'd0, CTRL_DELAY, 1'b1));
+    for (int line = 0; line < 3; line++)
+      for (int x = 0; x < 16; x++)
+        send_beat(pixel_item(line == 0 && x == 0, freq, x == 15));
+
+    collect(scenario, 48);
+    if (directed_beats.size() == 48) begin
+      for (int line = 0; line < 3; line++) begin
+        phase[line] = directed_beats[16 * line][13:0];
+        for (int x = 1; x < 16; x++)
+          if (directed_beats[16 * line + x][31:0] != directed_beats[16 * line][31:0])
+            fail(scenario, $sformatf("line %0d: pixel %0d differs from pixel 0", line, x));
+      end
+      step_1 = phase[1] - phase[0];
+      step_2 = phase[2] - phase[0];
+      if (!(step_1 == 14'd0 && step_2 == 14'd0) && !(step_1 == 14'd16 && step_2 == 14'd32))
+        fail(scenario, $sformatf("phase steps %0d and %0d from line 0 to lines 1 and 2, expected 0 and 0 or 16 and 32",
+                                 $signed(step_1), $signed(step_2)));
+    end
+    directed_on = 1'b0;
   endtask
 
   // MAIN
@@ -605,6 +801,8 @@ module depth_cal_tb;
     degree          = int'(header[7:0]);
     temp_phase_ns   = real'(header[39:16]) / 1000.0;
     watchdog_cycles = int'(header[63:40]) * 1024;
+    if (test == "reset_core")
+      watchdog_cycles += DIRECTED_ROOM;
     $display("run %s: period %0.3f ns, %0d watchdog cycles", folder, clk_period_ns, watchdog_cycles);
 
     // Power-up reset of both domains, with the first beat presented during it
@@ -625,7 +823,14 @@ module depth_cal_tb;
     join_none
     @(negedge clk);
     run_items();
-    finish_run();
+    drain_case();
+    if (test == "reset_core") begin
+      pending_set_reset();
+      for (int freq = 0; freq < 2; freq++)
+        for (int delay = 0; delay < 2; delay++)
+          cut_grid_write(1'(freq), delay);
+    end
+    report();
   end
 
   // WATCHDOG

@@ -79,4 +79,24 @@ module sky130_sram_2kbyte_1rw1r_32x512_8 (
     end
   end
 
+  // GRID READ RANGE
+  // Addresses 341 to 511 are written but never read. The pins are judged
+  // once the macro has been deselected for 8 cycles, which the power-up
+  // reset gives; before it the pin flops may hold any value.
+  integer idle_cycles = 0;
+  reg     judged      = 0;
+
+  always @(posedge clk0) begin
+    if (csb0 && csb1)
+      idle_cycles = idle_cycles + 1;
+    else
+      idle_cycles = 0;
+    if (idle_cycles >= 8)
+      judged = 1;
+    if (judged && !csb0 && web0 && addr0 > 9'd340)
+      $error("%m: port 0 reads address %0d, above the grid", addr0);
+    if (judged && !csb1 && addr1 > 9'd340)
+      $error("%m: port 1 reads address %0d, above the grid", addr1);
+  end
+
 endmodule
