@@ -12,7 +12,7 @@ foreach master $sram_masters {
 set ::clock_tree_built 1
 read_constraints
 set_propagated_clock [all_clocks]
-read_spef build/final/route.spef
+read_spef build/final/route_max.spef
 
 set mark 0.135
 set drivers [dict create]

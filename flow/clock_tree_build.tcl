@@ -165,6 +165,23 @@ proc sinks_load {driver_point items} {
   return [net_load $driver_point [item_points $items] $pin_load]
 }
 
+# A leaf cluster is halved again while its estimated load is over the
+# limit, since a clkinv_16 on a widely spread cluster missed the clock slew
+# at tt through the resistance of its lower-layer wire.
+proc split_by_load {items limit load_limit} {
+  set clusters {}
+  foreach cluster [split_items $items $limit] {
+    set load [sinks_load [centroid [item_points $cluster]] $cluster]
+    if {$load <= $load_limit || [llength $cluster] < 2} {
+      lappend clusters $cluster
+      continue
+    }
+    set half [expr {([llength $cluster] + 1) / 2}]
+    lappend clusters {*}[split_by_load $cluster $half $load_limit]
+  }
+  return $clusters
+}
+
 # LEAVES AND MIDDLE STAGE
 # Every sink group (the flops of one clock gate, or a cluster of ungated
 # flops and SRAM clock pins) gets the same two stages below its driver: one
@@ -172,7 +189,7 @@ proc sinks_load {driver_point items} {
 # driver is then placed at the centre of its leaves. The group's record keeps
 # its leaves, middle cell and leaf load for balancing.
 proc build_group {name driver output_net sinks} {
-  global tree_leaf_sinks tree_leaf_sizes tree_middle_sizes tree_groups
+  global tree_leaf_sinks tree_leaf_load tree_leaf_sizes tree_middle_sizes tree_groups
   set items {}
   foreach iterm $sinks {
     lappend items [list [pin_point $iterm] $iterm]
@@ -182,7 +199,7 @@ proc build_group {name driver output_net sinks} {
   set leaf_points {}
   set leaf_load 0.0
   set index 0
-  foreach cluster [split_items $items $tree_leaf_sinks] {
+  foreach cluster [split_by_load $items $tree_leaf_sinks $tree_leaf_load] {
     lassign [centroid [item_points $cluster]] x y
     set load [sinks_load [list $x $y] $cluster]
     set leaf [tree_cell ${name}_leaf_$index [size_for $load $tree_leaf_sizes] $x $y]

@@ -37,6 +37,7 @@ set tree_stand_in_master clkbuf_4
 set tree_middle_sizes    {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
 set tree_leaf_sizes      {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
 set tree_leaf_sinks      24
+set tree_leaf_load       0.12 ;# pF, estimated
 set tree_ungated_sinks   30
 set tree_wire_capacitance 2.15e-4 ;# pF per um of met3
 set_padding
@@ -91,6 +92,7 @@ estimate_parasitics -placement
 # DESIGN REPAIR
 # The scan enable reaches every scan flop and gets its own tree first.
 build_scan_enable_tree
+build_scan_mode_tree
 repair_design
 
 # TIMING REPAIR

@@ -1,5 +1,6 @@
 source flow/common.tcl
 source flow/scan_free.tcl
+source flow/trunks.tcl
 
 # The last misses of the routed database are repaired on extracted
 # parasitics, and only the nets that the repair touched are routed again.
@@ -22,10 +23,8 @@ set_routing_layers -signal met1-met4 -clock met4-met5
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 # PARASITICS
-# The flow's extraction rules have one RC model, read at both corners.
-foreach corner {slow fast} {
-  read_spef -corner $corner build/final/route.spef
-}
+read_spef -corner slow build/final/route_max.spef
+read_spef -corner fast build/final/route_min.spef
 puts "routed, extracted:"
 report_worst_slack -max
 report_worst_slack -min
@@ -34,10 +33,14 @@ report_worst_slack -min
 # Routed wire is longer and more resistive than the estimates that repair
 # used before, so slew and capacitance are repaired again on the extracted
 # parasitics, output ports get their buffers, and clock drivers that miss
-# the typical-corner clock slew go one size up. The timing margins stand in
-# for the difference between this extraction and sign-off's.
+# the typical-corner clock slew go one size up. Sign-off read slews up to 14%
+# above the flow's own extraction on the pins it failed in signoff_2, so the
+# slew and capacitance repair keeps 15% in hand; the nets that the ECO itself
+# routes are judged on estimates until sign-off. The timing margins stand in
+# for the rest of the difference between this extraction and sign-off's.
 set setup_margin 0.05
 set hold_margin 0.05
+set electrical_margin 15
 set upsized [list]
 set channel [open build/final/clock_drivers.txt r]
 foreach line [split [string trim [read $channel]] \n] {
@@ -64,11 +67,14 @@ foreach name $upsized {
     replace_cell [sta::find_instance $name] ${base}_[expr {$size * 2}]
   }
 }
-repair_design
+repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_padding
+set trunks [trunk_nets]
+set locked [lock_tree_cells $trunks]
 detailed_placement
+unlock_cells $locked
 
 # Nets on a new, resized or moved cell, and nets that gained or lost a
 # pin, lose their wires; the router would keep them otherwise.
@@ -101,21 +107,13 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
+route_signals $trunks [list -output_drc build/final/drc.rpt -verbose 1]
+set rounds [antenna_rounds 4 [list -output_drc build/final/drc.rpt -verbose 1]]
+puts "antenna repair rounds after the ECO's route: $rounds"
+
 set fill_masters {}
 foreach size {8 4 2 1} {
   lappend fill_masters sky130_fd_sc_hd__fill_$size
-}
-set_routing_layers -signal met1-met5 -clock met4-met5
-set route_args [list -output_drc build/final/drc.rpt -verbose 1]
-detailed_route {*}$route_args
-set rounds 0
-while {[check_antennas] && $rounds < 4} {
-  set_padding
-  set_routing_layers -signal met1-met4 -clock met4-met5
-  repair_antennas
-  set_routing_layers -signal met1-met5 -clock met4-met5
-  detailed_route {*}$route_args
-  incr rounds
 }
 filler_placement $fill_masters
 global_connect

@@ -74,3 +74,24 @@ proc build_scan_enable_tree {} {
   set branches [buffer_groups $net sky130_fd_sc_hd__buf_16 4 test_enable_branch]
   puts "test enable tree: $leaves leaf and $branches branch buffers on [$net getName]"
 }
+
+# The scan mode input is held by case analysis in both modes, so repair
+# leaves its long net alone (1.28 ns at the pin in sign-off). Its loads get
+# buffers of their own and one strong buffer by the port.
+proc build_scan_mode_tree {} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm scan_mode]
+  set net [$bterm getNet]
+  set leaves [buffer_groups $net sky130_fd_sc_hd__buf_8 6 scan_mode_leaf]
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  }
+  set box [$bterm getBBox]
+  set dbu [$block getDbUnitsPerMicron]
+  set core [$block getCoreArea]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$core yMin] + 2000.0) / $dbu}]]
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -load_pins $pins -location $location \
+    -buffer_name scan_mode_port -net_name scan_mode_port_net
+  puts "scan mode tree: $leaves leaf buffers and a port buffer on [$net getName]"
+}

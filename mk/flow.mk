@@ -19,9 +19,9 @@ FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FUNC_SDC_FILES)
 CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/cts.tcl $(FUNC_SDC_FILES)
 GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(FUNC_SDC_FILES)
-ROUTE_INPUTS     := flow/common.tcl flow/route.tcl
-ANTENNA_INPUTS   := flow/common.tcl flow/antennas.tcl
-FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/eco.tcl $(FUNC_SDC_FILES)
+ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route.tcl
+ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antennas.tcl
+FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -43,6 +43,7 @@ $(STAMPS)/%.sum: FORCE
 	@md5sum $(sort $(INPUTS_$*)) > $@.new
 	@if cmp -s $@ $@.new; then rm $@.new; else mv $@.new $@; fi
 
+INPUTS_sram      = scripts/sram_views.tcl
 INPUTS_synth     = $(SYNTH_INPUTS)
 INPUTS_floorplan = $(FLOORPLAN_INPUTS)
 INPUTS_place     = $(PLACE_INPUTS)
@@ -59,7 +60,7 @@ INPUTS_gds       = $(GDS_INPUTS)
 FORCE:
 
 # SRAM VIEWS
-$(SRAM_VIEWS) &: scripts/sram_views.tcl
+$(SRAM_VIEWS) &: $(STAMPS)/sram.sum
 	tclsh scripts/sram_views.tcl build/sram
 
 # SYNTHESIS
@@ -100,11 +101,14 @@ build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
 
 # ECO
 # The last timing misses, repaired on the routed database.
-build/final/route.spef: build/route/depth_cal.odb $(STAMPS)/extract.sum
-	@mkdir -p $(dir $@)
-	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/extract.log -exit flow/extract.tcl
+build/final/route_max.spef build/final/route_min.spef &: build/route/depth_cal.odb $(STAMPS)/extract.sum
+	@mkdir -p build/final
+	for rules in max min; do \
+	  EXTRACT_RULES=$$rules $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/extract_$$rules.log \
+	    -exit flow/extract.tcl || exit 1; \
+	done
 
-build/final/clock_drivers.txt: build/final/route.spef $(STAMPS)/clock_slew.sum
+build/final/clock_drivers.txt: build/final/route_max.spef build/final/route_min.spef $(STAMPS)/clock_slew.sum
 	$(OPENROAD) -no_init -log build/final/clock_slew.log -exit flow/clock_slew.tcl
 
 build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum

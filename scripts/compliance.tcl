@@ -258,9 +258,14 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
+# Routing blockages are not drawn. The ones on met5 hold the bands for the
+# router and leave the database only where the abstract is written, which
+# the abstract's own check judges.
 foreach obstruction [$block getObstructions] {
   set box [$obstruction getBBox]
-  band_box obstructions [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction
+  if {[[$box getTechLayer] getName] ne "met5"} {
+    band_box obstructions [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax] obstruction
+  }
 }
 foreach fill [$block getFills] {
   set rect [$fill getRect]

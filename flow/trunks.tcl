@@ -1,0 +1,485 @@
+# CLOCK TRUNKS
+# A trunk net drives a buffer, an inverter or a clock gate of a clock tree,
+# traced from the clock ports. Nets that drive only register and macro clock
+# pins are leaf nets and route as signals.
+proc tree_cell_master {master} {
+  return [regexp {__(clkinv|clkbuf|inv|buf|s?dlclkp)_} $master]
+}
+
+proc trunk_nets {} {
+  set block [ord::get_db_block]
+  set trunks {}
+  set front {}
+  foreach port {clk clk_temp} {
+    lappend front [[$block findBTerm $port] getNet]
+  }
+  set seen [dict create]
+  while {[llength $front]} {
+    set next {}
+    foreach net $front {
+      if {[dict exists $seen [$net getName]]} {
+        continue
+      }
+      dict set seen [$net getName] 1
+      set trunk 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![tree_cell_master [[$inst getMaster] getName]]} {
+          continue
+        }
+        if {[[$iterm getMTerm] getName] ni {A CLK}} {
+          continue
+        }
+        set trunk 1
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+            lappend next [$output getNet]
+          }
+        }
+      }
+      if {$trunk} {
+        lappend trunks $net
+      }
+    }
+    set front $next
+  }
+  return $trunks
+}
+
+proc net_pin_boxes {net} {
+  set boxes {}
+  foreach iterm [$net getITerms] {
+    set box [$iterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+  return $boxes
+}
+
+# BLOCKAGE OUTSIDE WINDOWS
+# The core minus the windows, as rectangles: the windows cut the core into
+# horizontal strips, each strip keeps what no window covers, and equal
+# intervals of neighbouring strips merge.
+proc window_complement {area windows} {
+  lassign $area ax0 ay0 ax1 ay1
+  set ys [list $ay0 $ay1]
+  foreach window $windows {
+    lassign $window x0 y0 x1 y1
+    lappend ys [expr {max($ay0, min($ay1, $y0))}] [expr {max($ay0, min($ay1, $y1))}]
+  }
+  set ys [lsort -integer -unique $ys]
+  set windows [lsort -integer -index 1 $windows]
+  set boxes {}
+  set open [dict create]
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    set ya [lindex $ys $i]
+    set yb [lindex $ys $i+1]
+    set covers {}
+    foreach window $windows {
+      lassign $window x0 y0 x1 y1
+      if {$y0 > $ya} {
+        break
+      }
+      if {$y1 >= $yb} {
+        lappend covers [list [expr {max($x0, $ax0)}] [expr {min($x1, $ax1)}]]
+      }
+    }
+    set free {}
+    set x $ax0
+    foreach cover [lsort -integer -index 0 $covers] {
+      lassign $cover c0 c1
+      if {$c0 > $x} {
+        lappend free "$x $c0"
+      }
+      set x [expr {max($x, $c1)}]
+    }
+    if {$x < $ax1} {
+      lappend free "$x $ax1"
+    }
+    set still [dict create]
+    foreach interval $free {
+      dict set still $interval [expr {[dict exists $open $interval] ? [dict get $open $interval] : $ya}]
+    }
+    dict for {interval start} $open {
+      if {![dict exists $still $interval]} {
+        lappend boxes [list [lindex $interval 0] $start [lindex $interval 1] $ya]
+      }
+    }
+    set open $still
+  }
+  dict for {interval start} $open {
+    lappend boxes [list [lindex $interval 0] $start [lindex $interval 1] $ay1]
+  }
+  return $boxes
+}
+
+# KEEP-OUT
+# The router takes a block-level routing blockage as a cost only and ran
+# trunks across it, so a blocked area is the obstruction of a cover cell
+# as large as the die, which the router must not short.
+proc keepout_create {layer_boxes} {
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set die [$block getDieArea]
+  set lib [odb::dbLib_create $db trunk_keepout [$db getTech] /]
+  set master [odb::dbMaster_create $lib trunk_keepout]
+  $master setType COVER
+  $master setWidth [$die dx]
+  $master setHeight [$die dy]
+  foreach {name boxes} $layer_boxes {
+    set layer [[$db getTech] findLayer $name]
+    foreach box $boxes {
+      lassign $box x0 y0 x1 y1
+      odb::dbBox_create $master $layer [expr {$x0 - [$die xMin]}] [expr {$y0 - [$die yMin]}] \
+        [expr {$x1 - [$die xMin]}] [expr {$y1 - [$die yMin]}]
+    }
+  }
+  $master setFrozen
+  set inst [odb::dbInst_create $block $master trunk_keepout]
+  $inst setLocation [$die xMin] [$die yMin]
+  $inst setPlacementStatus FIRM
+  return [list $inst $lib]
+}
+
+proc keepout_destroy {keepout} {
+  lassign $keepout inst lib
+  odb::dbInst_destroy $inst
+  odb::dbLib_destroy $lib
+}
+
+# TRUNK GUIDES
+# Each trunk gets a via stack from every pin up to met5 and its bounding box
+# on met4 and met5, so that the router can lift it off the lower layers,
+# where the global router put the shortest trunks. The box reaches about a
+# band pitch up and down, since a short trunk inside a band row finds met5
+# only beyond the band and the straps.
+proc add_trunk_guides {net} {
+  set tech [[ord::get_db] getTech]
+  set stack {}
+  foreach name {met1 met2 met3 met4 met5} {
+    lappend stack [$tech findLayer $name]
+  }
+  set boxes [net_pin_boxes $net]
+  set step 6900
+  set xs {}
+  set ys {}
+  foreach box $boxes {
+    lassign $box x0 y0 x1 y1
+    set gx0 [expr {($x0 / $step) * $step}]
+    set gy0 [expr {($y0 / $step) * $step}]
+    set gx1 [expr {(($x1 + $step - 1) / $step) * $step}]
+    set gy1 [expr {(($y1 + $step - 1) / $step) * $step}]
+    lappend xs $gx0 $gx1
+    lappend ys $gy0 $gy1
+    foreach lower [lrange $stack 0 end-1] upper [lrange $stack 1 end] {
+      odb::dbGuide_create $net $lower $upper [odb::new_Rect $gx0 $gy0 $gx1 $gy1] 0
+    }
+  }
+  set xs [lsort -integer $xs]
+  set ys [lsort -integer $ys]
+  set die [[ord::get_db_block] getDieArea]
+  set outline [odb::new_Rect [expr {max([$die xMin], [lindex $xs 0] - 2 * $step)}] \
+    [expr {max([$die yMin], [lindex $ys 0] - 6 * $step)}] [expr {min([$die xMax], [lindex $xs end] + 2 * $step)}] \
+    [expr {min([$die yMax], [lindex $ys end] + 6 * $step)}]]
+  odb::dbGuide_create $net [lindex $stack 3] [lindex $stack 4] $outline 0
+  odb::dbGuide_create $net [lindex $stack 4] [lindex $stack 4] $outline 0
+}
+
+# PIN ACCESS
+# Trunk wire on met1 to met3 must lie within reach of a pin of its own net,
+# the rule that the compliance report applies.
+proc trunk_faults {trunks reach} {
+  set block [ord::get_db_block]
+  set margin [expr {round($reach * [$block getDbUnitsPerMicron])}]
+  set faults {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      lappend faults $net
+      continue
+    }
+    set boxes {}
+    foreach box [net_pin_boxes $net] {
+      lassign $box x0 y0 x1 y1
+      lappend boxes [list [expr {$x0 - $margin}] [expr {$y0 - $margin}] [expr {$x1 + $margin}] [expr {$y1 + $margin}]]
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    set fault 0
+    $paths begin $wire
+    while {!$fault && [$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia] || [[$shape getTechLayer] getName] in {met4 met5}} {
+          continue
+        }
+        set inside 0
+        foreach box $boxes {
+          lassign $box x0 y0 x1 y1
+          if {[$shape xMin] >= $x0 && [$shape yMin] >= $y0 && [$shape xMax] <= $x1 && [$shape yMax] <= $y1} {
+            set inside 1
+            break
+          }
+        }
+        if {!$inside} {
+          set fault 1
+          break
+        }
+      }
+    }
+    if {$fault} {
+      lappend faults $net
+    }
+  }
+  return $faults
+}
+
+# PARKING
+# A net without wire is set aside as a special net without guides, which
+# the router leaves alone, and gets its guides back after.
+proc park_nets {nets} {
+  set parked {}
+  foreach net $nets {
+    if {[$net getWire] ne "NULL"} {
+      error "[$net getName] is routed and cannot be set aside"
+    }
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] \
+        [$guide isCongested] [$guide isConnectedToTerm]]
+    }
+    $net clearGuides
+    $net setSpecial
+    lappend parked [list $net $guides]
+  }
+  return $parked
+}
+
+proc unpark_nets {parked} {
+  foreach entry $parked {
+    lassign $entry net guides
+    $net clearSpecial
+    # A new guide goes to the head of the net's list, and the router
+    # reads the list in its order.
+    foreach guide [lreverse $guides] {
+      lassign $guide layer via x0 y0 x1 y1 congested term
+      set new [odb::dbGuide_create $net $layer $via [odb::new_Rect $x0 $y0 $x1 $y1] $congested]
+      $new setIsConnectedToTerm $term
+    }
+  }
+}
+
+# A window is a square about the centre of the pin's largest shape, kept
+# small, since a trunk ran through the windows of neighbouring clock cells
+# where they covered whole pins.
+proc pin_windows {net margin} {
+  set windows {}
+  foreach iterm [$net getITerms] {
+    set best 0
+    foreach shape [$iterm getGeometries] {
+      set rect [lindex $shape 1]
+      set area [expr {double([$rect dx]) * [$rect dy]}]
+      if {$area > $best} {
+        set best $area
+        set x [expr {([$rect xMin] + [$rect xMax]) / 2}]
+        set y [expr {([$rect yMin] + [$rect yMax]) / 2}]
+      }
+    }
+    lappend windows [list [expr {$x - $margin}] [expr {$y - $margin}] [expr {$x + $margin}] [expr {$y + $margin}]]
+  }
+  foreach bterm [$net getBTerms] {
+    set box [$bterm getBBox]
+    lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+      [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  return $windows
+}
+
+# BANDS
+# The met5 bands are held by routing blockages from the floorplan on.
+proc band_boxes {} {
+  set boxes {}
+  foreach obstruction [[ord::get_db_block] getObstructions] {
+    set box [$obstruction getBBox]
+    if {[[$box getTechLayer] getName] eq "met5"} {
+      lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  if {![llength $boxes]} {
+    error "no met5 band blockage in the database"
+  }
+  return $boxes
+}
+
+proc die_box {} {
+  set die [[ord::get_db_block] getDieArea]
+  return [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]
+}
+
+# TRUNK ROUTING
+# The trunks are routed alone, before anything else, with met1 to met3
+# blocked outside a small window around each of their pins and met5 blocked
+# in the bands, so that they take met4 and met5 apart from the via stacks at
+# their pins. The signal nets are set aside meanwhile.
+proc route_trunks {trunks window reach route_args} {
+  set block [ord::get_db_block]
+  set margin [expr {round($window * [$block getDbUnitsPerMicron])}]
+  set trunk_names [dict create]
+  set windows {}
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+    add_trunk_guides $net
+    lappend windows {*}[pin_windows $net $margin]
+  }
+  set signals {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && ![dict exists $trunk_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signals $net
+    }
+  }
+  set parked [park_nets $signals]
+  set boxes [window_complement [die_box] $windows]
+  set keepout [keepout_create [list met1 $boxes met2 $boxes met3 $boxes met5 [band_boxes]]]
+  puts "trunk routing: [llength $trunks] nets, [llength $windows] pin windows,\
+    [llength $boxes] blocked boxes a layer, [llength $parked] signal nets set aside"
+  set_routing_layers -signal met1-met5 -clock met1-met5
+  detailed_route {*}$route_args
+  keepout_destroy $keepout
+  unpark_nets $parked
+
+  set unrouted 0
+  foreach net $trunks {
+    if {[$net getWire] eq "NULL"} {
+      incr unrouted
+    }
+  }
+  if {$unrouted} {
+    error "$unrouted clock trunk nets are unrouted after their own pass"
+  }
+  return [llength [trunk_faults $trunks $reach]]
+}
+
+# SIGNAL ROUTING
+# Every later detailed route keeps met5 to the trunks: it is blocked all
+# over but for the trunks' own met5 wires and vias, widened by more than the
+# met5 spacing so that they keep clear of the blockage, and the bands stay
+# blocked as well.
+proc route_signals {trunks route_args} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set margin [expr {round(1.8 * $dbu)}]
+  set windows {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL"} {
+      # A trunk to be routed again keeps met5 where its guides have it
+      foreach guide [$net getGuides] {
+        if {[[$guide getLayer] getName] eq "met5"} {
+          set box [$guide getBox]
+          lappend windows [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+      continue
+    }
+    set path [odb::dbWirePath]
+    set path_shape [odb::dbWirePathShape]
+    set paths [odb::dbWirePathItr]
+    $paths begin $wire
+    while {[$paths getNextPath $path]} {
+      while {[$paths getNextShape $path_shape]} {
+        set shape [odb::dbWirePathShape_shape_get $path_shape]
+        if {[$shape isVia]} {
+          set via [$shape getTechVia]
+          if {$via eq "NULL" || [[$via getTopLayer] getName] ne "met5"} {
+            continue
+          }
+          set box $shape
+        } elseif {[[$shape getTechLayer] getName] eq "met5"} {
+          set box $shape
+        } else {
+          continue
+        }
+        lappend windows [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+          [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+      }
+    }
+  }
+  set boxes [concat [window_complement [die_box] $windows] [band_boxes]]
+  set keepout [keepout_create [list met5 $boxes]]
+  puts "signal routing: met5 open in [llength $windows] trunk windows, [llength $boxes] blocked boxes"
+  set_routing_layers -signal met1-met5 -clock met1-met5
+  detailed_route {*}$route_args
+  keepout_destroy $keepout
+}
+
+# TREE CELLS
+# Legalization after a repair leaves the clock tree's cells where they are,
+# since a moved tree cell would send its trunks back to the signal router.
+proc lock_tree_cells {trunks} {
+  set locked {}
+  foreach net $trunks {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[tree_cell_master [[$inst getMaster] getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  return $locked
+}
+
+proc unlock_cells {cells} {
+  foreach inst $cells {
+    if {[$inst getPlacementStatus] eq "LOCKED"} {
+      $inst setPlacementStatus PLACED
+    }
+  }
+}
+
+# ANTENNA ROUNDS
+# Each round reroutes what the repair changed, with met5 kept to the clock
+# trunks. The repair's own global routing keeps signals on met1 to met4, and
+# its diodes are legalized again with padding, since it placed 22 of them in
+# padding sites. A cell that legalization moves loses the wires of its nets.
+proc antenna_rounds {limit route_args} {
+  set block [ord::get_db_block]
+  set rounds 0
+  while {[check_antennas] && $rounds < $limit} {
+    set_padding
+    set_routing_layers -signal met1-met4 -clock met4-met5
+    set before [dict create]
+    foreach inst [$block getInsts] {
+      dict set before [$inst getName] [$inst getLocation]
+    }
+    repair_antennas
+    set trunks [trunk_nets]
+    set locked [lock_tree_cells $trunks]
+    detailed_placement
+    unlock_cells $locked
+    set moved 0
+    foreach inst [$block getInsts] {
+      set name [$inst getName]
+      if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+        continue
+      }
+      incr moved
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+        }
+      }
+    }
+    puts "cells moved by legalization: $moved"
+    route_signals $trunks $route_args
+    incr rounds
+  }
+  set_routing_layers -signal met1-met4 -clock met4-met5
+  return $rounds
+}
