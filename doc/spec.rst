@@ -660,12 +660,21 @@ met5 keeps 10 um tall horizontal bands at a 40 um pitch from the die's lower
 edge, band ``k`` from ``y = 15 + 40 k`` to ``25 + 40 k`` um, free of every
 shape of the block. They carry the chip's sensor readout routes. The met5 power
 straps (one VDD and one VSS per 40 um) and all met5 clock wire sit in the 30 um
-between bands. Routing blockages on met5 cover the bands while the block is
-routed, and the route stage deletes them, so the final database and its LEF
-hand the bands to the chip with nothing in them. Signal nets
-route on met1 to met4. Clock nets from the root to the leaf buffers, clock gates
-included, take the layer range met4 to met5 apart from pin access, and leaf
-nets route as signals.
+between bands. Routing blockages on met5 cover the bands in every routing
+step and stay in the database. They leave it only where the abstract is
+written, so that the LEF hands the bands to the chip with nothing in them.
+Signal nets route on met1 to met4. Clock nets from the root to the leaf
+buffers, clock gates included (the trunks), route on met4 and met5 apart from
+pin access, and leaf nets route as signals.
+
+Pin access on a trunk is wire on met1 to met3 that lies wholly within 5 um
+of a pin of the same net. That holds the via stack from the pin to met4 and
+a jog of up to five met4 pitches (0.92 um each) to the nearest free met4
+track, which is what reaching met4 from a cell pin takes among the
+neighbouring cells' pin access. A longer run on met1 to met3 is a trunk wire
+and breaks the rule. The compliance report applies this allowance, and the
+flow holds the trunks to it by routing them first, alone, with met1 to met3
+blocked outside a window of 1.6 um about each of their pins.
 
 The power grid has met1 rails, met4 straps at about 60 um pitch outside the
 macros and the met5 straps above, which cross the macros to reach their met4

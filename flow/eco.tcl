@@ -108,22 +108,4 @@ puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
 route_signals $trunks [list -output_drc build/final/drc.rpt -verbose 1]
-set rounds [antenna_rounds 4 [list -output_drc build/final/drc.rpt -verbose 1]]
-puts "antenna repair rounds after the ECO's route: $rounds"
-
-set fill_masters {}
-foreach size {8 4 2 1} {
-  lappend fill_masters sky130_fd_sc_hd__fill_$size
-}
-filler_placement $fill_masters
-global_connect
-set_placement_padding -masters [padded_masters] -left 0 -right 0
-set_placement_padding -masters sky130_fd_sc_hd__conb_1 -left 0 -right 0
-check_placement -verbose
-if {![design_is_routed]} {
-  error "the design has unrouted nets after the ECO"
-}
-
-check_supplies
-write_db build/final/depth_cal.odb
-write_def build/final/depth_cal.def
+write_db build/final/eco.odb

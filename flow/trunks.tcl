@@ -325,24 +325,19 @@ proc die_box {} {
 # The trunks are routed alone, before anything else, with met1 to met3
 # blocked outside a small window around each of their pins and met5 blocked
 # in the bands, so that they take met4 and met5 apart from the via stacks at
-# their pins. The signal nets are set aside meanwhile.
-proc route_trunks {trunks window reach route_args} {
+# their pins. The signal nets are set aside meanwhile. The router keeps its
+# view of the design from its first call in a session and misses a net that
+# changes between special and regular, so each detailed route here has a
+# session of its own.
+proc route_trunks {trunks window route_args} {
   set block [ord::get_db_block]
   set margin [expr {round($window * [$block getDbUnitsPerMicron])}]
-  set trunk_names [dict create]
   set windows {}
   foreach net $trunks {
-    dict set trunk_names [$net getName] 1
     add_trunk_guides $net
     lappend windows {*}[pin_windows $net $margin]
   }
-  set signals {}
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && ![dict exists $trunk_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
-      lappend signals $net
-    }
-  }
-  set parked [park_nets $signals]
+  set parked [park_nets [signal_nets $trunks]]
   set boxes [window_complement [die_box] $windows]
   set keepout [keepout_create [list met1 $boxes met2 $boxes met3 $boxes met5 [band_boxes]]]
   puts "trunk routing: [llength $trunks] nets, [llength $windows] pin windows,\
@@ -351,7 +346,24 @@ proc route_trunks {trunks window reach route_args} {
   detailed_route {*}$route_args
   keepout_destroy $keepout
   unpark_nets $parked
+  check_trunks_routed $trunks
+}
 
+proc signal_nets {trunks} {
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set signals {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {![$net isSpecial] && ![dict exists $trunk_names [$net getName]] && [$net getSigType] ni {POWER GROUND}} {
+      lappend signals $net
+    }
+  }
+  return $signals
+}
+
+proc check_trunks_routed {trunks} {
   set unrouted 0
   foreach net $trunks {
     if {[$net getWire] eq "NULL"} {
@@ -361,7 +373,6 @@ proc route_trunks {trunks window reach route_args} {
   if {$unrouted} {
     error "$unrouted clock trunk nets are unrouted after their own pass"
   }
-  return [llength [trunk_faults $trunks $reach]]
 }
 
 # SIGNAL ROUTING
@@ -442,44 +453,44 @@ proc unlock_cells {cells} {
   }
 }
 
-# ANTENNA ROUNDS
-# Each round reroutes what the repair changed, with met5 kept to the clock
-# trunks. The repair's own global routing keeps signals on met1 to met4, and
-# its diodes are legalized again with padding, since it placed 22 of them in
-# padding sites. A cell that legalization moves loses the wires of its nets.
-proc antenna_rounds {limit route_args} {
+# ANTENNA ROUND
+# One round a session, for the router's sake. The round reroutes what the
+# repair changed, with met5 kept to the clock trunks. The repair's own
+# global routing keeps signals on met1 to met4, and its diodes are legalized
+# again with padding, since it placed 22 of them in padding sites. A cell
+# that legalization moves loses the wires of its nets.
+proc antenna_round {route_args} {
   set block [ord::get_db_block]
-  set rounds 0
-  while {[check_antennas] && $rounds < $limit} {
-    set_padding
-    set_routing_layers -signal met1-met4 -clock met4-met5
-    set before [dict create]
-    foreach inst [$block getInsts] {
-      dict set before [$inst getName] [$inst getLocation]
-    }
-    repair_antennas
-    set trunks [trunk_nets]
-    set locked [lock_tree_cells $trunks]
-    detailed_placement
-    unlock_cells $locked
-    set moved 0
-    foreach inst [$block getInsts] {
-      set name [$inst getName]
-      if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
-        continue
-      }
-      incr moved
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-          odb::dbWire_destroy [$net getWire]
-        }
-      }
-    }
-    puts "cells moved by legalization: $moved"
-    route_signals $trunks $route_args
-    incr rounds
+  if {![check_antennas]} {
+    return 0
   }
+  set_padding
   set_routing_layers -signal met1-met4 -clock met4-met5
-  return $rounds
+  set before [dict create]
+  foreach inst [$block getInsts] {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  repair_antennas
+  set trunks [trunk_nets]
+  set locked [lock_tree_cells $trunks]
+  detailed_placement
+  unlock_cells $locked
+  set moved 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $before $name] || [dict get $before $name] eq [$inst getLocation]} {
+      continue
+    }
+    incr moved
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+  }
+  puts "cells moved by legalization: $moved"
+  route_signals $trunks $route_args
+  set_routing_layers -signal met1-met4 -clock met4-met5
+  return 1
 }

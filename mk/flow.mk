@@ -19,9 +19,10 @@ FLOORPLAN_INPUTS := flow/common.tcl flow/floorplan.tcl flow/macros.tcl flow/pins
 PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/report.tcl $(FUNC_SDC_FILES)
 CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/cts.tcl $(FUNC_SDC_FILES)
 GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(FUNC_SDC_FILES)
-ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route.tcl
-ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antennas.tcl
-FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl $(FUNC_SDC_FILES)
+ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route_trunks.tcl flow/route.tcl
+ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/finish.tcl
+FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/antenna_round.tcl \
+                    flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -91,13 +92,28 @@ build/grt/depth_cal.odb: build/cts/depth_cal.odb $(STAMPS)/grt.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/grt/grt.log -exit flow/global_route.tcl
 
 # DETAILED ROUTE
+# The router keeps its view of the design from its first call in a
+# session, so every detailed route here has a session of its own.
 build/route/detailed.odb: build/grt/depth_cal.odb $(STAMPS)/route.sum
 	@mkdir -p $(dir $@)
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/trunks.log -exit flow/route_trunks.tcl
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/route.log -exit flow/route.tcl
 
-# ANTENNAS, BANDS
+# ANTENNAS, FILL
 build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
-	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/antennas.log -exit flow/antennas.tcl
+	cp build/route/detailed.odb build/route/antennas.odb
+	$(call antenna_rounds,build/route/antennas.odb)
+	FINISH_IN=build/route/antennas.odb FINISH_OUT=build/route/depth_cal \
+	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/finish.log -exit flow/finish.tcl
+
+define antenna_rounds
+	for round in 1 2 3 4; do \
+	  ROUND_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$$round.log \
+	    -exit flow/antenna_round.tcl > /dev/null || { tail -20 $(basename $(1))_$$round.log; exit 1; }; \
+	  if [ -f $(1).clean ]; then echo "antennas clean after $$((round - 1)) rounds"; break; fi; \
+	done; \
+	[ -f $(1).clean ] || echo "antenna violations left after 4 rounds"
+endef
 
 # ECO
 # The last timing misses, repaired on the routed database.
@@ -113,6 +129,9 @@ build/final/clock_drivers.txt: build/final/route_max.spef build/final/route_min.
 
 build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
+	$(call antenna_rounds,build/final/eco.odb)
+	FINISH_IN=build/final/eco.odb FINISH_OUT=build/final/depth_cal \
+	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
 # GDS
 # The cell and SRAM layouts are the kit's own; the flow's LEFs give the

@@ -1,0 +1,84 @@
+Clock trunks and met5 in detailed routing
+=========================================
+
+In ``signoff_2`` the compliance report failed on three routing rules at once:
+217 of 377 clock trunk nets had wire on met1 to met3 beyond pin access, 121
+signal nets had wire on met5 and 168 shapes lay in the met5 bands. The
+antenna miss and the 5.45 ns slew at ``din0[25]`` of the coefficient SRAM
+were one of those met5 nets. The detailed router has one layer range for all
+nets, and it had met5 open for the trunks, so signals took it too. The ECO
+had routed after the band blockages were deleted.
+
+How the installed router treats layers and guides
+-------------------------------------------------
+
+Each point below was seen on this design's global-route database of
+``signoff_2`` (old clock tree), in runs of the trunks alone (about 2 minutes
+each at 6 to 8 threads).
+
+- A block-level routing blockage is a cost, not a wall. With met1 to met3
+  blocked outside a window of 1.5 um around every trunk pin, the router
+  reported no violation and still ran 123 trunks across the blockages
+  (compliance report on that database), for example
+  ``u_delay_grid/clk_stage3``: 6.90 um on met1 and 6.80 um on met2 between
+  a pad buffer and its clock gate, 10 um apart.
+- Giving the trunks met4 and met5 guides over their bounding box, widened by
+  six global-route cells up and down so that met5 beyond the nearest band and
+  strap lay inside them, left 102 trunks faulty. Routing the faulty ones again
+  in passes of their own, with no two trunks' windows meeting and the others
+  held as special nets, left 29 of 29 faulty: the blockage was crossed even
+  with nothing else in the way.
+- Special-net shapes used as a keep-out gave shorts inside the pin windows,
+  so the router did not read them as the rectangles that were written.
+- The obstruction of a cover cell as large as the die is a real obstruction:
+  the router reports a short against it and routes around it. With windows
+  of 1 um around whole pins it ended with no violation and 105 of 376 trunks
+  faulty, now because a trunk ran through the windows of neighbouring clock
+  cells: the gate, the middle inverter and the balancing buffers of a group
+  stand together at their tap, and a clkinv_16 pin is 10 um long.
+- With a square window of ±1.2 um about the centre of each pin's largest
+  shape, 27 trunks stayed faulty and 173 violations were left after 64
+  iterations (115 shorts against the keep-out, mostly on met1 at pin access),
+  in 991 s.
+- The router keeps its view of the design from its first call in a
+  session. A second call in the same session, after the signal nets had
+  been set aside as special nets and put back, still took them as special
+  and stopped with over 1,000 DRT-0218 errors; the repair passes of the
+  isolation trial above ran in one session and are void for that reason.
+  Each detailed route that follows such a change needs a session of its own.
+- Other traps: a port net without its pins crashes the router
+  (``processBTermsAboveTopLayer``); a special net that keeps its guides
+  stops it with DRT-0218; guides written back in the order read are
+  reversed, which also gives DRT-0218, so they are written in reverse; and
+  holding routed trunks as special nets in a session that read a routed
+  database crashed it in ``updateDbAccessPoints``.
+
+Fix
+---
+
+The route stage (``flow/trunks.tcl``, ``flow/route_trunks.tcl``) routes the
+trunks first and alone: the signal nets are set aside as special nets
+without guides, met1 to met3 are blocked by the cover cell outside a window
+of ±1.6 um about each trunk pin, met5 is blocked in the bands, and the router
+stops after 30 iterations, since the signal pass clears what is left.
+Further passes that routed faulty trunks again, a set whose windows do not
+meet at a time, with only their own windows open beside the other trunks'
+lower-layer wire, were tried and dropped: with that wire widened by 0.3 um
+the cover cell gave 9,699 spacing violations against the via enclosures,
+and with 0.8 um one worker of the sixth iteration ran for over 8 minutes at
+40% of the die, twice. Every later detailed route (the signal pass, each antenna
+round and the ECO, one session each) blocks met5 by the cover cell everywhere
+but over the trunks' own met5 wires and vias, widened by 1.8 um, more than the
+met5 spacing, so that no signal can take met5 and no shape can enter a band.
+Tree cells are locked whenever a repair legalizes, so that no trunk is routed
+again by the signal router. The band blockages stay in the database and are
+deleted only where the abstract is written.
+
+On the clock tree of this change, the trunk pass left 69 of 408 trunks with
+wire below met4 beyond pin access, with 138 violations left after 30
+iterations, in 256 s.
+
+Result
+------
+
+Recorded in the whole run that follows this change (``signoff_3``).
