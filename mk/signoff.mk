@@ -7,9 +7,10 @@ SIGNOFF_FLAGS ?=                # --record renews runs/signoff.csv
 .PHONY: signoff
 
 # The command and the own checks run side by side, and every one of them
-# runs whatever fails before; the target fails if any of them does.
+# runs whatever fails before; the target fails if any of them does. The
+# views' check compares with sign-off's timing, so it runs last.
 OWN_SIGNOFF_CHECKS := check-scan check-xcheck check-macro-pins check-clock-tree check-gating \
-                      check-idle-power check-compliance
+                      check-idle-power check-compliance views
 
 signoff: $(BUILD)/gds/depth_cal.gds
 	@rm -f $(BUILD)/signoff.rc; \
@@ -21,6 +22,8 @@ signoff: $(BUILD)/gds/depth_cal.gds
 	    echo "$$step: pass"; else echo "$$step: FAIL, see $(BUILD)/$$step.log"; failed=1; fi; \
 	done; \
 	wait; \
+	if $(MAKE) --no-print-directory check-views > $(BUILD)/check-views.log 2>&1; then \
+	  echo "check-views: pass"; else echo "check-views: FAIL, see $(BUILD)/check-views.log"; failed=1; fi; \
 	tail -1 $(BUILD)/signoff.log; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' $(BUILD)/signoff.log || failed=1; \
 	exit $$failed
