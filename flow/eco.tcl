@@ -107,5 +107,6 @@ dict for {name net} $touched {
 puts "eco: [dict size $touched] nets to route again"
 global_route -end_incremental
 
-route_signals $trunks [list -output_drc build/final/drc.rpt -verbose 1]
-write_db build/final/eco.odb
+# The route has a session of its own without timing views, since the timer
+# crashes on the cover cell of the keep-out, which has no Liberty.
+write_db build/final/eco_placed.odb

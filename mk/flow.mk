@@ -21,7 +21,7 @@ CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow
 GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(FUNC_SDC_FILES)
 ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route_trunks.tcl flow/route.tcl
 ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/finish.tcl
-FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/antenna_round.tcl \
+FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
@@ -129,6 +129,7 @@ build/final/clock_drivers.txt: build/final/route_max.spef build/final/route_min.
 
 build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
+	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/eco_route.log -exit flow/eco_route.tcl
 	$(call antenna_rounds,build/final/eco.odb)
 	FINISH_IN=build/final/eco.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl

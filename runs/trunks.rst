@@ -50,8 +50,10 @@ each at 6 to 8 threads).
   (``processBTermsAboveTopLayer``); a special net that keeps its guides
   stops it with DRT-0218; guides written back in the order read are
   reversed, which also gives DRT-0218, so they are written in reverse; and
-  holding routed trunks as special nets in a session that read a routed
-  database crashed it in ``updateDbAccessPoints``.
+  holding routed trunks as special nets (their shapes copied to special
+  wires, the wire detached) crashes the router in ``updateDbAccessPoints``
+  once it has routed, seen twice, the second time on the trunk pass's
+  database of this change after 13 minutes of signal routing.
 
 Fix
 ---
@@ -81,4 +83,41 @@ iterations, in 256 s.
 Result
 ------
 
-Recorded in the whole run that follows this change (``signoff_3``).
+Route stage of this change (commit 734877b, clock tree with leaves split by
+load), compliance report on ``build/route/depth_cal.odb`` after the signal
+pass, four antenna rounds and fill:
+
+.. list-table::
+   :header-rows: 1
+
+   * - rule
+     - ``signoff_2`` (after its ECO)
+     - route stage, this change
+   * - trunks below met4 beyond pin access
+     - 217 of 377 nets
+     - 116 of 409 nets (69 after the trunk pass)
+   * - signal nets on met5
+     - 121
+     - 0
+   * - shapes in the met5 bands
+     - 168
+     - 0
+   * - cells in padding sites
+     - 4
+     - 0
+
+The trunk count rose from 69 to 116 in the signal pass, which rips up and
+reroutes trunks where it finds violations, with met1 to met3 open to them.
+Holding the trunks as special nets through that pass would stop it, but the
+router crashes on held nets (above).
+
+Two nets of the coefficient SRAM's port-1 address, ``addr1[2]`` and
+``addr1[3]``, end the antenna rounds as shorts against the macro on met1
+(478 um each, across the macro): their flops sit west of the macro and the
+port-1 pins face the east edge. With met5 now closed to signals they can no
+longer hop over the macro, each round added diodes by the pin (eleven on
+``addr1[2]``), and one antenna violation and these two shorts were left
+after four rounds of 47 to 64 iterations (about 19 minutes each). The
+signal pass itself had ended with no violation.
+
+Not yet judged: the ECO stage and a whole sign-off run on this change.
