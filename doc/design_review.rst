@@ -4,8 +4,9 @@ depth_cal design review
 The plan was reviewed before design work by readers who had no part in it and
 were given only the statement of work and the plan. They worked concrete cases
 through it and reported the faults they could show. A second reading of the
-plan added five cases (R1 to R5). Every finding below held for the plan, and
-the specification carries its fix. The last column names the testbench run
+plan added five cases (R1 to R5), and a reading of the clock-tree change
+that splits leaves by load added C1. Every finding below held for the plan
+or the change, and the specification carries its fix. The last column names the testbench run
 (``test=NAME`` of the top-level testbench) or flow run that shows it fixed.
 
 .. list-table::
@@ -185,3 +186,21 @@ the specification carries its fix. The last column names the testbench run
      - Reads in flight are compared with each write too, and a matching read
        returns the written word.
      - ``test=config`` (a write in the beat after a TLAST)
+   * - C1
+     - Leaves split by load add clock cells that run in idle
+     - A leaf cluster of the ``clk`` tree is halved until its estimated load
+       is at most 0.12 pF, so that clock pins meet 150 ps at tt. The tree of
+       ``route_3`` has 386 leaf inverters and 120 balancing buffers, against
+       335 and 88 in ``signoff_2``. Of the added cells, 30 leaves and 7
+       buffers drive ungated flops and toggle while the stream is stalled.
+       ``signoff_2`` measured idle power at 14.5% of full load (4.73 of
+       32.64 mW), so about 0.19 mW more in idle reaches the 15% limit, and
+       the input pins of those 30 leaves alone switch 0.6 to 1.1 pF (0.16 to
+       0.29 mW at 80 MHz and 1.8 V, from the kit's Liberty).
+     - high
+     - None yet. If idle power misses, the split is kept to the leaves that
+       still miss 150 ps at tt.
+     - Measured on the route stage of ``route_3``: skew and insertion
+       0.508 / 3.279 ns at ss, 0.272 / 1.933 at tt, 0.193 / 1.357 at ff,
+       gated share 92.6%. Not yet measured on a signed-off database: idle
+       power, clock pin slew at tt, hold at ff

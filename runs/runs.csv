@@ -27,3 +27,4 @@ signoff_1,fd16472,3,sign-off (both modes),58949,46.4,0.857,,-0.829,0,0,430154,si
 signoff_2,e5a6755,3,sign-off (both modes) after the ECO,59123,46.4,1.134,,-0.754,0,0,432497,signoff_2.rst
 slack_check,e5a6755,3,sign-off slack only (shift SDC waiver),,,1.134,,0.014,,,,signoff_2.rst
 eco_met4,15174ac,3,ECO (stopped at DRT-0155; not kept),,,,,,,,,signoff_2.rst
+route_3,734877b,3,route (trunk pass; signal pass; 4 antenna rounds; fill),,,0.38,0.00,0.05,0,2,,trunks.rst

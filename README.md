@@ -15,12 +15,15 @@ block.
 The picture is the routed design of run `signoff_2` (commit e5a6755).
 
 **The design is not signed off.** The latest whole sign-off run,
-`signoff_2`, ended in SIGNOFF FAIL: 25 checks passed, DRC and LVS among them.
-Antenna failed on one net, and electrical and clocks failed under rows of
-`signoff/pending`. Slack failed there too, on one shift-mode hold path that
-the committed shift SDC now waives; a slack-only run on that database with
-it passed (`slack_check`). The own compliance report fails on all four
-rules. The causes and the next fixes are under Open.
+`signoff_2` (commit e5a6755), ended in SIGNOFF FAIL: 25 checks passed, DRC
+and LVS among them. Antenna failed on one net, and electrical and clocks
+failed under rows of `signoff/pending`. Since then the routing flow has been
+rebuilt so that the clock trunks are routed first on met4 and met5 and met5
+is closed to signals in every later route (`runs/trunks.rst`). Its route
+stage (run `route_3`, commit 734877b) has no signal on met5, no shape in the
+bands and no padding fault, but 116 of 409 trunks still run below met4 and
+two nets short the coefficient SRAM. No whole sign-off run has judged that
+flow yet. The causes and the next fixes are under Open.
 
 ## Targets and results
 
@@ -37,18 +40,18 @@ and the power and IR figures are estimates.
 | cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,123 placed and routed (no taps or fill) | `signoff_2` | above the estimate, below the ceiling |
 | utilization | 45% at global placement | 45.1% at placement, 46.4% routed | `place_d3`, `signoff_2` | met |
 | outline | 3:2 rectangle | 2801.1 x 1867.4 um | `signoff_2` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.371 / 2.928 ns at ss, 0.204 / 1.720 at tt, 0.144 / 1.211 at ff | `make check-clock-tree` in `signoff_2` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.371 / 2.928 ns at ss, 0.204 / 1.720 at tt, 0.144 / 1.211 at ff; with leaves split by load (`route_3`, before its ECO): 0.508 / 3.279 at ss, 0.272 / 1.933 at tt, 0.193 / 1.357 at ff | `make check-clock-tree` in `signoff_2` and on `route_3` | met |
 | clock pin slew at tt (sign-off) | 150 ps | 222 ps on 153 of 5,291 pins | `signoff_2` | missed |
 | slew, capacitance, port buffers | Liberty, SDC | 765 pins over 0.75 ns at ss (median 0.766 ns, worst 5.45 ns on one met5 net), 4 over capacitance, every port buffered | `signoff_2` | missed |
 | antenna | clean | one net (the met5 net above) | `signoff_2` | missed |
 | static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) | `signoff_2` | met |
 | idle power | 15% of full load | 14.5% (4.73 of 32.64 mW standard-cell power, activity on 99.97% of pins) | `make check-idle-power` in `signoff_2` | met |
 | flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_2` | met |
-| manufacturability rules | zero violations | trunks 217 nets, padding 4, bands 168 shapes, signals 121 nets (`signoff_1`: 215, 0, 0, 76) | `make check-compliance` in `signoff_2` | missed |
+| manufacturability rules | zero violations | trunks 217 nets, padding 4, bands 168 shapes, signals 121 nets; route stage of `route_3`: trunks 116 of 409, padding 0, bands 0, signals 0 | `make check-compliance` in `signoff_2` and on `route_3` | missed |
 | DRC, LVS | clean | clean (DRC 21 min, LVS 10 min) | `signoff_2` | met |
 | scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_2` | met |
 | coverage | 90% lines and branches | 99.6% lines, 98.7% branches | `signoff_2`; a CI step since e39ace7 | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 17 of 20 | `signoff_2`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30, 19 of 20 (commit 625f2f4; 17 of 20 in `signoff_2`); second draw `--seed 2`: 26 of 30, 19 of 20 | bench and mutants runs at 625f2f4; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
 and `runs/signoff_2.rst` hold the tool's lines and the causes.
@@ -58,8 +61,8 @@ and `runs/signoff_2.rst` hold the tool's lines and the causes.
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 80f05ca) printed
-`ci: 6 passed, 0 failed` in 15 minutes, with sign-off's coverage and
+CI (`.ci/run` on a fresh clone with an empty HOME, commit 6afb9d2) printed
+`ci: 6 passed, 0 failed` in 13 minutes, with sign-off's coverage and
 mutants checks among its steps.
 
 Closed:
@@ -78,27 +81,44 @@ Closed:
   lvs, drc and goals.
 - Own checks on the routed design: skew and insertion, gating share, idle
   power, scan shift, four-state simulation, macro-pin flops.
+- Signals on met1 to met4 and nothing in the met5 bands, through the route
+  stage and its antenna rounds (`route_3`): the trunks are routed first and
+  alone, and a die-sized cover cell blocks met5 everywhere but over them in
+  every later route, since the router takes a plain routing blockage as a
+  cost only (`runs/trunks.rst`). Diodes are legalized with padding.
+- Integration notes with camera-module power (`doc/integration.rst`), and the
+  hand-off views with a check of each (`make views`, `make check-views`).
 
 Open:
 
-- Signals and bands on met5: the detailed router runs with met5 open so that
-  it can finish the clock trunks there, and it took met5 for 76 signal nets
-  in the route stage. The ECO then routed after the band blockages had been
-  deleted, which added more signal nets on met5 (121 in all) and 168 shapes
-  in the bands, and left one long met5 net to the coefficient SRAM that
-  breaks the antenna rule and reaches 5.45 ns of slew. The next step is to
-  block met5 during every detailed route outside the clock nets' met5 guides,
-  and to put the band blockages back around the ECO's routing.
-- Trunks below met4: 217 of 377 clock trunk nets have wire on met1 to met3
-  more than 5 um from a pin. Short trunk nets route inside one or two
-  global-route cells, where their guides allow the lower layers.
-- Slew: 765 pins end slightly over 0.75 ns at ss (median 0.766 ns), because
-  the ECO's repair reads slightly lower slews on the flow's extraction than
-  sign-off does. It needs a slew margin.
-- Clock pin slew at tt: the worst groups already end in clkinv_16, so their
-  up to 30 sinks must be split between two drivers in the clock-tree builder.
-- The ECO's antenna rounds placed four diodes in padding sites; they do not
-  legalize with padding as the antenna stage does.
+- A whole sign-off run on the rebuilt routing flow (commit 7620145 and
+  later). Its ECO stage has not finished: it crashed once when the timer met
+  the keep-out's cover cell, and now routes in a session of its own.
+- Trunks below met4: 116 of 409 clock trunk nets of `route_3` have wire on
+  met1 to met3 more than 5 um from a pin. The trunk pass leaves 69, where
+  the windows of clock cells that stand close together let a trunk through,
+  and the signal pass reroutes trunks it finds in violation with the lower
+  layers open. Holding the trunks as special nets through that pass crashes
+  the router, and passes that routed the faulty trunks again stalled
+  (`runs/trunks.rst`).
+- Two shorts against the coefficient SRAM in `route_3`: port-1 address nets
+  `addr1[2]` and `addr1[3]` run across the macro on met1. Their flops stand
+  west of the macro and the pins face east, and with met5 closed they must go
+  round it; the antenna rounds added diodes by the pins and left one antenna
+  net as well. The port-1 flops must be placed on the pin side.
+- Slew: `signoff_2` had 765 pins just over 0.75 ns at ss, because the flow's
+  single extraction model read 4% low at the median and 13% at the 99th
+  percentile against sign-off's. The flow now extracts with the kit's max and
+  min rules, as sign-off does, and the ECO repairs with 15% in hand; not yet
+  judged.
+- Clock pin slew at tt: leaf clusters over 0.12 pF are now split. After the
+  route stage 21 leaf drivers still read 135 to 175 ps at tt on the max rules,
+  all but two under the three grids' stage-2 gates, whose middle inverter
+  drives up to 17 leaves; the ECO sizes them up. Idle power must be measured
+  again, since the split added leaves under ungated flops.
+- The hand-off views and their checks exist (`make views`, `make
+  check-views`); on `signoff_2`'s database the abstract check fails on that
+  run's 168 band shapes. They have not run on a newer database.
 - The shift SDC's second waiver (the request synchronizer's first stage) has
   passed only the slack-only run `slack_check`, not a whole run.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
@@ -108,10 +128,16 @@ Open:
 
 Known weaknesses:
 
-- Three mutants in the grid walkers survive (a spare word fetch past the end
-  of a row and a slope reload at the last column); they change nothing at the
-  ports. Another mutant draw (`--seed 2`) catches 25 of 30 over all modules,
-  one below the bar.
+- Mutant 97 in the grid walkers survives: it leaves `run_next` wrong only
+  where it is reloaded before use, so nothing observable changes. In the
+  `--seed 2` draw, 4 and 15 (flops that clear at the first clock of a reset
+  their reader is still held in) and 14 and 16 (scan-mode only, which the
+  benches do not exercise) survive, and control mutant 92 of that draw is
+  judged equivalent by reasoning, not proved. Spare reads above the grid
+  (92 and 101 of the first draw) are now caught by a read-range check in the
+  512-word SRAM model.
+- RTL simulations from a random start fail `temp_ack_reset` at 44 ns in 4 of
+  40 seeds of `reset_transfer`; no sign-off run uses random starts on RTL.
 - The idle-power check printed an annotation share of 868% in `signoff_1`:
   it read the summary of `report_activity_annotation`, whose unannotated
   count wrapped below zero, so its 99% gate judged nothing in that run. The
@@ -148,8 +174,9 @@ Python 3 and the sky130A PDK at `$PDK_ROOT` with the sky130 SRAM macros.
 | command | what it does |
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its checks and `signoff run --early`, the macro-pin, scan shift and four-state checks |
-| `make signoff` | the flow from RTL to GDS, then the whole `signoff` run and every own check side by side (about an hour after the flow); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at three corners (one session each), netlist, SPEF, SDC by mode |
+| `make signoff` | the flow from RTL to GDS, then the whole `signoff` run and every own check side by side, the views, and the views' check last (about an hour after the flow); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at three corners (one session each), netlists with and without physical-only cells, SPEF per corner, SDC by mode |
+| `make check-views` | the abstract against the database, each Liberty against routed timing, each hand-off SDC alone against sign-off's worst slacks |
 | `make synth floorplan place cts grt route final gds` | the flow, one saved database per stage under `build/` |
 | `make final-picture` | the layout picture of the final database |
 | `make bench` | sign-off's lock, design and bench checks only |
