@@ -351,7 +351,8 @@ Estimates and what was not checked
 - The SRAMs have a typical timing view only. The SDC widens it by 10% at
   every corner, and every path through a macro at ss and ff rests on it,
   including the half-cycle read into the capture flops. The hand-off timing
-  models at ss and ff carry the same estimate inside.
+  models are written without derates, so their paths through the macros
+  rest on the typical view alone.
 - SRAM power is the typical Liberty's, with no deselected state, and the
   5 mW per SRAM is an assumption. All power figures are at the typical corner
   and leave out glitch power.
