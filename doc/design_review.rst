@@ -202,5 +202,6 @@ or the change, and the specification carries its fix. The last column names the 
        still miss 150 ps at tt.
      - Measured on the route stage of ``route_3``: skew and insertion
        0.508 / 3.279 ns at ss, 0.272 / 1.933 at tt, 0.193 / 1.357 at ff,
-       gated share 92.6%. Not yet measured on a signed-off database: idle
-       power, clock pin slew at tt, hold at ff
+       gated share 92.6%, idle power 16.0% of full load (5.35 of 33.33 mW),
+       so the finding holds. Not yet measured on a signed-off database:
+       clock pin slew at tt, hold at ff

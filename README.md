@@ -45,7 +45,7 @@ and the power and IR figures are estimates.
 | slew, capacitance, port buffers | Liberty, SDC | 765 pins over 0.75 ns at ss (median 0.766 ns, worst 5.45 ns on one met5 net), 4 over capacitance, every port buffered | `signoff_2` | missed |
 | antenna | clean | one net (the met5 net above) | `signoff_2` | missed |
 | static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) | `signoff_2` | met |
-| idle power | 15% of full load | 14.5% (4.73 of 32.64 mW standard-cell power, activity on 99.97% of pins) | `make check-idle-power` in `signoff_2` | met |
+| idle power | 15% of full load | 14.5% (4.73 of 32.64 mW standard-cell power, activity on 99.97% of pins); 16.0% (5.35 of 33.33 mW) on the route stage of `route_3`, with leaves split by load | `make check-idle-power` in `signoff_2` and on `route_3` | met in `signoff_2`, missed in `route_3` |
 | flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_2` | met |
 | manufacturability rules | zero violations | trunks 217 nets, padding 4, bands 168 shapes, signals 121 nets; route stage of `route_3`: trunks 116 of 409, padding 0, bands 0, signals 0 | `make check-compliance` in `signoff_2` and on `route_3` | missed |
 | DRC, LVS | clean | clean (DRC 21 min, LVS 10 min) | `signoff_2` | met |
@@ -114,8 +114,12 @@ Open:
 - Clock pin slew at tt: leaf clusters over 0.12 pF are now split. After the
   route stage 21 leaf drivers still read 135 to 175 ps at tt on the max rules,
   all but two under the three grids' stage-2 gates, whose middle inverter
-  drives up to 17 leaves; the ECO sizes them up. Idle power must be measured
-  again, since the split added leaves under ungated flops.
+  drives up to 17 leaves; the ECO sizes them up.
+- Idle power: the split added 30 leaves and 7 buffers under ungated flops,
+  and idle standard-cell power rose to 16.0% of full load on the route stage
+  of `route_3` (14.5% in `signoff_2`, limit 15%). The split must be kept to
+  gated groups, or the ungated flops' clusters made tighter, rather than the
+  limit traded against the clock slew.
 - The hand-off views and their checks exist (`make views`, `make
   check-views`); on `signoff_2`'s database the abstract check fails on that
   run's 168 band shapes. They have not run on a newer database.
