@@ -73,6 +73,14 @@ repair_timing -hold -hold_margin $hold_margin
 set_padding
 set trunks [trunk_nets]
 set locked [lock_tree_cells $trunks]
+# A tree cell sized up here must be free to move, or it overlaps its
+# neighbours (ten such overlaps stopped the first run of this stage).
+foreach inst $locked {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
+}
 detailed_placement
 unlock_cells $locked
 

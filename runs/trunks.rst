@@ -120,4 +120,17 @@ longer hop over the macro, each round added diodes by the pin (eleven on
 after four rounds of 47 to 64 iterations (about 19 minutes each). The
 signal pass itself had ended with no violation.
 
-Not yet judged: the ECO stage and a whole sign-off run on this change.
+ECO stage of this change
+------------------------
+
+On the extracted route stage the ECO read +0.62 ns of setup and +0.04 ns of
+hold, added 45 output buffers, found 1,403 slew violations with its 15% in
+hand, resized 1,338 cells and inserted 67 buffers, 3 hold buffers, and sized
+up the 21 leaf drivers listed at tt; 6,086 nets were routed again. Its route
+ended after 64 iterations with the same two shorts against the coefficient
+SRAM, and the first antenna round took 33 nets to 2. The run was stopped
+after the second round for time, and the fill stage then failed its
+placement check (DPL-0033): ten of the sized-up leaf drivers overlapped
+taps or neighbours, because the ECO had locked every tree cell, resized ones
+too, before it legalized. The ECO now leaves resized tree cells free. No
+whole sign-off run has judged this flow yet.

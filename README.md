@@ -91,9 +91,11 @@ Closed:
 
 Open:
 
-- A whole sign-off run on the rebuilt routing flow (commit 7620145 and
-  later). Its ECO stage has not finished: it crashed once when the timer met
-  the keep-out's cover cell, and now routes in a session of its own.
+- A whole sign-off run on the rebuilt routing flow. Its ECO stage has run
+  once to the end of its routing (`runs/trunks.rst`), but the fill stage
+  failed its placement check on ten leaf drivers that the ECO had sized up
+  while every tree cell was locked; the ECO now leaves resized tree cells
+  free (commit after 3b0ba73), and the stage must run again.
 - Trunks below met4: 116 of 409 clock trunk nets of `route_3` have wire on
   met1 to met3 more than 5 um from a pin. The trunk pass leaves 69, where
   the windows of clock cells that stand close together let a trunk through,
