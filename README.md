@@ -95,7 +95,7 @@ Open:
   once to the end of its routing (`runs/trunks.rst`), but the fill stage
   failed its placement check on ten leaf drivers that the ECO had sized up
   while every tree cell was locked; the ECO now leaves resized tree cells
-  free (commit after 3b0ba73), and the stage must run again.
+  free (commit b7395b0), and the stage must run again.
 - Trunks below met4: 116 of 409 clock trunk nets of `route_3` have wire on
   met1 to met3 more than 5 um from a pin. The trunk pass leaves 69, where
   the windows of clock cells that stand close together let a trunk through,
