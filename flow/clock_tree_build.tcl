@@ -188,8 +188,8 @@ proc split_by_load {items limit load_limit} {
 # middle cell beside the driver and one leaf cell per cluster of sinks. The
 # driver is then placed at the centre of its leaves. The group's record keeps
 # its leaves, middle cell and leaf load for balancing.
-proc build_group {name driver output_net sinks} {
-  global tree_leaf_sinks tree_leaf_load tree_leaf_sizes tree_middle_sizes tree_groups
+proc build_group {name driver output_net sinks load_limit} {
+  global tree_leaf_sinks tree_leaf_sizes tree_middle_sizes tree_groups
   set items {}
   foreach iterm $sinks {
     lappend items [list [pin_point $iterm] $iterm]
@@ -199,7 +199,7 @@ proc build_group {name driver output_net sinks} {
   set leaf_points {}
   set leaf_load 0.0
   set index 0
-  foreach cluster [split_by_load $items $tree_leaf_sinks $tree_leaf_load] {
+  foreach cluster [split_by_load $items $tree_leaf_sinks $load_limit] {
     lassign [centroid [item_points $cluster]] x y
     set load [sinks_load [list $x $y] $cluster]
     set leaf [tree_cell ${name}_leaf_$index [size_for $load $tree_leaf_sizes] $x $y]
@@ -273,7 +273,7 @@ proc build_upper {name entries depth} {
 
 # WHOLE TREE
 proc build_clock_tree {port} {
-  global tree_keepouts tree_core tree_ungated_sinks tree_port_masters
+  global tree_keepouts tree_core tree_ungated_sinks tree_port_masters tree_leaf_load tree_ungated_load
   global tree_upper_masters tree_middle_sizes tree_leaf_sizes tree_stand_in_master
   global tree_groups
   set tree_groups {}
@@ -337,7 +337,7 @@ proc build_clock_tree {port} {
       }
     }
     regsub -all {[^A-Za-z0-9_]+} [$gate getName] _ gate_name
-    set point [build_group ${port}_$gate_name $gate $output_net $sinks]
+    set point [build_group ${port}_$gate_name $gate $output_net $sinks $tree_leaf_load]
     lappend entries [list $point [$gate findITerm CLK]]
   }
 
@@ -370,7 +370,7 @@ proc build_clock_tree {port} {
       $iterm connect $stand_in_net
       lappend sinks $iterm
     }
-    set point [build_group ${port}_ungated_$index $stand_in $stand_in_net $sinks]
+    set point [build_group ${port}_ungated_$index $stand_in $stand_in_net $sinks $tree_ungated_load]
     lappend entries [list $point [input_pin $stand_in]]
     incr index
   }

@@ -2,6 +2,7 @@ source flow/common.tcl
 source flow/scan_free.tcl
 source flow/scan_enable.tcl
 source flow/clock_tree_build.tcl
+source flow/macro_pin_flops.tcl
 
 # Both corners are loaded for repair, each with the SRAMs' typical view,
 # which the SDC derates.
@@ -21,6 +22,12 @@ set_layers
 set_dont_use [get_lib_cells {*/sky130_fd_sc_hd__probe* */sky130_fd_sc_hd__lpflow_*}]
 
 set block [ord::get_db_block]
+
+# REGISTERS BEHIND MACROS
+# Before the tree, so that the moved registers join leaves at their new
+# places. The halo is the floorplan's.
+puts "registers moved out to their macro pins, buffers removed: [move_registers_behind_macros 10.0 2.0]"
+
 set cells_before [llength [$block getInsts]]
 set start [clock seconds]
 
@@ -39,6 +46,11 @@ set tree_leaf_sizes      {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
 set tree_leaf_sinks      24
 set tree_leaf_load       0.12 ;# pF, estimated
 set tree_ungated_sinks   30
+# Ungated leaves toggle while the stream is stalled, so each of their
+# splits costs idle power; but without the split, 160 clock pins (144 of
+# them under ungated leaves) read over 135 ps at tt on placement parasitics,
+# worst 199 ps, against sign-off's 150 ps. They keep the gated groups' limit.
+set tree_ungated_load    0.12 ;# pF, estimated
 set tree_wire_capacitance 2.15e-4 ;# pF per um of met3
 set_padding
 puts "clk sink groups: [build_clock_tree clk]"
