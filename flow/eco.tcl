@@ -67,17 +67,91 @@ foreach name $upsized {
     replace_cell [sta::find_instance $name] ${base}_[expr {$size * 2}]
   }
 }
+
+# MIDDLE SPLIT
+# The listed leaves read 0.40 to 0.46 ns of input slew at tt: their middle
+# inverter (a clkinv_16) drives 11 to 17 leaves spread over the group, so a
+# leaf already at clkinv_16 cannot reach 150 ps by its own size. A middle
+# with a listed leaf and more than eight leaves is split into parts of at
+# most six leaves, cut along the longer side of the leaves' spread, each
+# part driven by a twin of the middle on the same input.
+proc cell_pin {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc split_middle {middle parts} {
+  set block [ord::get_db_block]
+  set input_net [[cell_pin $middle 0] getNet]
+  set output_net [[cell_pin $middle 1] getNet]
+  set items {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend items [list {*}[[$iterm getInst] getLocation] $iterm]
+    }
+  }
+  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
+  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set items [lsort -integer -index $axis $items]
+  set count [llength $items]
+  for {set part 1} {$part < $parts} {incr part} {
+    set first [expr {($count * $part) / $parts}]
+    set last [expr {($count * ($part + 1)) / $parts - 1}]
+    set twin [odb::dbInst_create $block [$middle getMaster] [$middle getName]_twin$part]
+    $twin setLocation {*}[$middle getLocation]
+    $twin setOrient [$middle getOrient]
+    $twin setPlacementStatus PLACED
+    set twin_net [odb::dbNet_create $block [$output_net getName]_twin$part]
+    $twin_net setSigType [$output_net getSigType]
+    [cell_pin $twin 0] connect $input_net
+    [cell_pin $twin 1] connect $twin_net
+    foreach item [lrange $items $first $last] {
+      set iterm [lindex $item 2]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+  }
+  return $count
+}
+
+set middles [dict create]
+foreach name $upsized {
+  set input [cell_pin [$block findInst $name] 0]
+  set middle NULL
+  foreach iterm [[$input getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set middle [$iterm getInst]
+    }
+  }
+  if {$middle eq "NULL" || ![regexp {__clkinv_} [[$middle getMaster] getName]]} {
+    continue
+  }
+  set leaves [expr {[llength [[[cell_pin $middle 1] getNet] getITerms]] - 1}]
+  if {$leaves > 8} {
+    dict set middles [$middle getName] [list $middle [expr {($leaves + 5) / 6}]]
+  }
+}
+dict for {name entry} $middles {
+  lassign $entry middle parts
+  puts "middle split: $name, [split_middle $middle $parts] leaves in $parts parts"
+}
+
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_padding
 set trunks [trunk_nets]
 set locked [lock_tree_cells $trunks]
-# A tree cell sized up here must be free to move, or it overlaps its
-# neighbours (ten such overlaps stopped the first run of this stage).
+# A tree cell sized up or added here must be free to move, or it overlaps
+# its neighbours (ten such overlaps stopped the first run of this stage).
 foreach inst $locked {
   set name [$inst getName]
-  if {[dict exists $before $name] && [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
+  if {![dict exists $before $name] || [lindex [dict get $before $name] 1] ne [[$inst getMaster] getName]} {
     $inst setPlacementStatus PLACED
   }
 }
