@@ -29,3 +29,4 @@ slack_check,e5a6755,3,sign-off slack only (shift SDC waiver),,,1.134,,0.014,,,,s
 eco_met4,15174ac,3,ECO (stopped at DRT-0155; not kept),,,,,,,,,signoff_2.rst
 route_3,734877b,3,route (trunk pass; signal pass; 4 antenna rounds; fill),,,0.38,0.00,0.05,0,2,,trunks.rst
 eco_3,7620145,3,ECO (stopped: fill's placement check DPL-0033 on ten resized leaf drivers),,,0.62,,0.04,,2,,trunks.rst
+route_4,cb90cb7,3,route (trunk pass; signal pass; 2 antenna rounds; fill),,,0.82,0.00,0.05,0,0,,route_4.rst
