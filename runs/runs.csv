@@ -30,3 +30,4 @@ eco_met4,15174ac,3,ECO (stopped at DRT-0155; not kept),,,,,,,,,signoff_2.rst
 route_3,734877b,3,route (trunk pass; signal pass; 4 antenna rounds; fill),,,0.38,0.00,0.05,0,2,,trunks.rst
 eco_3,7620145,3,ECO (stopped: fill's placement check DPL-0033 on ten resized leaf drivers),,,0.62,,0.04,,2,,trunks.rst
 route_4,cb90cb7,3,route (trunk pass; signal pass; 2 antenna rounds; fill),,,0.82,0.00,0.05,0,0,,route_4.rst
+signoff_3,7bf9e86,3,whole sign-off (FAIL: slack, electrical open; antenna, drc, clocks only stale pending rows),,,1.21,,-0.03,0,0,5230770,signoff_3.rst
