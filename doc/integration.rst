@@ -8,7 +8,7 @@ writes the hand-off views from the routed database: GDS, the LEF abstract,
 Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (mode
 func), the netlist, SPEF and the SDC of modes func and shift.
 
-Every figure in these notes comes from run ``signoff_2`` (commit e5a6755)
+Every figure in these notes comes from run ``signoff_3`` (commit 7bf9e86)
 unless another run is named. The block is not signed off. That run ended in
 SIGNOFF FAIL, and several of its misses touch the chip (see Open items).
 
@@ -22,11 +22,9 @@ block's lower edge, for ``k`` = 0 to 46, across the full width. The block's
 met5 power straps and its met5 clock trunks lie in the 30 um strips between
 the bands.
 
-In the layout of ``signoff_2``, however, the ECO routed after the band
-blockages had been removed, and the compliance report finds 168 shapes in the
-bands (40 wires and 128 vias of signal nets). The chip must not route over
-them, so an abstract of that layout must block them, and the bands are fully
-open only once the ECO keeps out of them.
+In the layout of ``signoff_3`` the compliance report finds no block shape
+in the bands and no signal wire on met5, and the views' abstract check
+(``make check-views``) passed on that database.
 
 Ports
 -----
@@ -125,7 +123,7 @@ Clocks
 ``clk`` enters at a clkinv_16 at the pin, which drives an inverter trunk to
 the core's centre. The tree keeps the polarity, so registers take the rising
 edge of the pin. ``clk_temp`` has a small tree of its own. Pin capacitance in
-the timing model at ss is 0.041 pF on ``clk`` and 0.016 pF on ``clk_temp``.
+the timing model at ss is 0.043 pF on ``clk`` and 0.023 pF on ``clk_temp``.
 
 The chip's tree should balance the block's ``clk`` pin against the insertion
 below. Insertion is the latest arrival of the rising ``clk`` edge at any of
@@ -143,20 +141,20 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 2.928 ns
-     - 0.371 ns
-     - 2.899 ns
-     - 1.518 ns
+     - 3.175 ns
+     - 0.551 ns
+     - 3.083 ns
+     - 1.552 ns
    * - tt_025C_1v80
-     - 1.720 ns
-     - 0.204 ns
-     - 1.645 ns
-     - 0.836 ns
+     - 1.861 ns
+     - 0.306 ns
+     - 1.743 ns
+     - 0.856 ns
    * - ff_n40C_1v95
-     - 1.211 ns
-     - 0.144 ns
-     - 1.119 ns
-     - 0.559 ns
+     - 1.313 ns
+     - 0.219 ns
+     - 1.187 ns
+     - 0.574 ns
 
 Modes func and shift give the same figures. The specification's limits are
 0.6 ns of skew and 3.5 ns of insertion at every corner.
@@ -179,9 +177,9 @@ SRAMs' own supply pins are connected inside the block.
 
 Sign-off's static IR analysis feeds every strap at both of its ends (x =
 11.6 um and 2789.3 um, 92 points on each net) with ideal supplies. At the
-full-load power of 97.3 mW at tt_025C_1v80, in which each SRAM counts 5 mW
-on top of its Liberty power, the worst drop is 0.28% on ``VDD`` (4.98 mV at
-``u_phase_grid/u_ram_f0``) and 0.27% on ``VSS`` (4.88 mV at
+full-load power of 98.4 mW at tt_025C_1v80, in which each SRAM counts 5 mW
+on top of its Liberty power, the worst drop is 0.28% on ``VDD`` (4.99 mV at
+``u_phase_grid/u_ram_f0``) and 0.27% on ``VSS`` (4.90 mV at
 ``u_phase_grid/u_ram_f1``). The drops of the chip's grid and the block's add,
 so the chip must hold its own drop at the strap ends to about 2.7% to keep
 the specification's 3% per rail at the block's worst pin.
@@ -189,7 +187,7 @@ the specification's 3% per rail at the block's worst pin.
 Power for the camera module
 ---------------------------
 
-We give three figures for the module's thermal budget, with standard cells
+Three figures are given for the module's thermal budget, with standard cells
 and SRAMs apart. All are at tt_025C_1v80 with extracted parasitics, on the
 activity of the testbench's workload run simulated on the routed netlist
 without cell delays, so glitch power is left out.
@@ -210,31 +208,31 @@ without cell delays, so glitch power is left out.
      - idle
      - frame average
    * - standard cells
-     - 32.64 mW
-     - 4.73 mW
-     - 11.71 mW
+     - 33.68 mW
+     - 5.31 mW
+     - 12.40 mW
    * - SRAMs, from their Liberty
      - 29.70 mW
      - 29.70 mW
      - 29.70 mW
    * - total
-     - 62.34 mW
-     - 34.43 mW
-     - 41.40 mW
+     - 63.38 mW
+     - 35.01 mW
+     - 42.10 mW
    * - SRAMs at 5 mW each, added as for IR
      - 35.0 mW
      - 35.0 mW
      - 35.0 mW
    * - total with the added SRAM power
-     - 97.34 mW
-     - 69.43 mW
-     - 76.40 mW
+     - 98.38 mW
+     - 70.01 mW
+     - 77.10 mW
 
 The full-load and idle rows come from the project's idle-power check, which
 splits standard cells from SRAMs in both windows. Idle standard-cell power is
-14.5% of full load, within the specification's 15%. Sign-off's power check
-reads 97.3 mW for the same full-load window (32.61 mW standard cells, 29.70 mW
-SRAM Liberty, 35.0 mW added). The frame averages are computed here from the
+15.8% of full load, over the specification's 15% (see Open items).
+Sign-off's power check reads 98.4 mW for the same full-load window
+(33.69 mW standard cells, 29.70 mW SRAM Liberty, 35.0 mW added). The frame averages are computed here from the
 check's figures.
 
 Every SRAM figure rests on the macros' Liberty, which exists for the typical
@@ -343,7 +341,7 @@ latch (sky130_fd_sc_hd__dlxtn) where it goes from the ``clk_temp`` flops to
 ``clk`` flops, and no chain inverts. The chain order is in the hand-off
 netlist. No scan description for a pattern tool (STIL or scan DEF) is
 written. The project's scan shift simulation passed all eight chains on the
-routed netlist in ``signoff_2``.
+routed netlist in ``signoff_3``.
 
 Estimates and what was not checked
 ----------------------------------
@@ -368,14 +366,20 @@ Estimates and what was not checked
 Open items
 ----------
 
-These misses of ``signoff_2`` bear on integration. Their causes and the next
-fixes are in the run record *Second whole sign-off run (signoff_2)*.
+These misses of ``signoff_3`` bear on integration. Their causes and the
+fixes made since are in the run records *Sign-off run signoff_3* and *ECO
+run eco_4*; the fixes have not yet built a database.
 
-- 168 shapes in the met5 bands (above).
-- One antenna violation on a met5 net to ``din0[25]`` of the coefficient
-  SRAM, whose slew at ss is 5.45 ns.
-- 765 pins over the 0.75 ns slew limit at ss (median 0.766 ns) and 4 over
-  capacitance.
-- Clock pin slew of 222 ps at tt against 150 ps on 153 of 5,291 pins.
-- 121 signal nets with wire on met5 outside the bands, inside the abstract's
-  blockage, and 217 clock trunk nets with wire below met4.
+- 269 pins over the 0.75 ns slew limit at ss (worst 3.44 ns at ``din0[24]``
+  of the coefficient SRAM) and 16 over capacitance, all traced behind
+  buffers that the ECO inserted.
+- 26 input ports reach logic inside the block without a buffer (``rst_n``,
+  ``rst_temp_n``, 20 bits of ``s_axis_tdata``, ``s_axis_tuser[2]``,
+  ``s_axis_tvalid``, ``scan_in[2]`` and ``scan_in[4]``), so the chip's
+  drivers see those loads directly.
+- Hold in shift mode misses by 28 ps at ff from ``scan_in[4]`` to the first
+  register of its chain, so the chip's scan path into that pin needs that
+  much more delay.
+- Idle standard-cell power is 15.8% of full load against 15%.
+- 106 of 365 clock trunk nets have wire on met1 to met3 beyond pin access;
+  this is inside the abstract's blockage and does not touch the chip.

@@ -20,11 +20,12 @@ DRC, LVS, antenna and the clock-pin slew among them; slack failed on one
 shift-mode hold path (-28 ps) and electrical stayed open (slew and
 capacitance behind the ECO's own new buffers, 26 unbuffered input ports).
 Antenna, DRC and clocks were marked failed only because their pending rows
-no longer covered a miss; those rows are gone. The ECO has since been
-changed at both causes (commit 70c6794), and the antenna rounds retry a
-round that the router stops on a pin without access point (commit fa27820);
-no whole run has judged these two commits yet. Two own checks miss:
-idle power and the clock-trunk layer rule.
+no longer covered a miss; those rows are gone, and the two remaining misses
+now have rows of their own. A fix of both causes in the ECO (commit 70c6794)
+ran as `eco_4` and stopped before a database came out, on a router fault
+in its antenna round (`runs/eco_4.rst`), so release 1.0 ships the database
+of `signoff_3` with the scripts that built it. Two own checks miss: idle
+power and the clock-trunk layer rule.
 
 ## Targets and results
 
@@ -63,9 +64,11 @@ and the causes; `runs/runs.csv` lists every decisive run.
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 6afb9d2) printed
-`ci: 6 passed, 0 failed` in 13 minutes, with sign-off's coverage and
-mutants checks among its steps.
+CI (`.ci/run` on a fresh clone with an empty HOME, commit 70c6794) printed
+`ci: 6 passed, 0 failed` in 12 minutes, with sign-off's coverage and
+mutants checks among its steps. The commits after it change records, the
+release's scripts (back to those of `signoff_3`) and one own check's report
+header, none of which CI runs except through the same make targets.
 
 Closed:
 
@@ -102,17 +105,18 @@ Open:
 - Slew, capacitance and port buffers (electrical): in `signoff_3` every
   traced pin over the limit sat behind one of the 74 `clkbuf_1` that the
   ECO's repair inserted on nets that have no parasitics until they are
-  routed, and 26 input ports reached logic directly. The ECO now buffers
-  inputs too and keeps `buf_1`, `buf_2`, `clkbuf_1` and `clkbuf_2` out of
-  its repair (commit 70c6794); not yet judged by a whole run.
+  routed, and 26 input ports reached logic directly. Commit 70c6794 makes
+  the ECO buffer inputs too and keeps `buf_1`, `buf_2`, `clkbuf_1` and
+  `clkbuf_2` out of its repair; its run `eco_4` repaired and routed, but
+  its first antenna round stopped with DRT-1231 on a register's reset pin
+  that the ECO's own route had reached, and a retry that moved the cell one
+  site (commit fa27820) left five of its nets unrouted at fill
+  (`runs/eco_4.rst`). Both commits are set back in the release's scripts.
 - Hold in shift mode: the -28 ps path of `signoff_3` starts at the
-  unbuffered port `scan_in[4]`; the input buffers above are its fix, not yet
+  unbuffered port `scan_in[4]`; the input buffers above are its fix, not
   judged. The shift SDC's two waivers (the temperature reading register and
   the request synchronizer's first stage) were in force in `signoff_3`, a
   whole run, and each keeps its written reason.
-- The first antenna round after the changed ECO stopped with DRT-1231 on a
-  register's reset pin that the ECO's own route had reached; moved by one
-  site the cell routed. Rounds now retry once so (commit fa27820).
 - Trunks below met4: 106 of 365 clock trunk nets in `signoff_3` (92 of 358
   at the route stage of `route_4`) have wire on met1 to met3 more than 5 um
   from a pin. The trunk pass leaves 66, where the windows of clock cells that
@@ -126,8 +130,9 @@ Open:
   at the clock-tree stage but 160 clock pins over 135 ps at tt; larger
   groups and buffer leaves gained nothing. Closing it needs clock enables
   on the walkers' and SRAM pin registers, an RTL change that was not made.
-- The run was made on the build cache (stages reused by content), not from
-  an empty build.
+- `signoff_3` and the release run were made on the build cache (stages
+  reused by content), not from an empty build; a whole build takes about
+  four hours here and did not fit beside the closure runs.
 - The cell count is 59% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
