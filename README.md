@@ -169,6 +169,19 @@ Known weaknesses:
 
 There is no flat-timing script: the design is one flat level.
 
+## Release 1.0
+
+Release 1.0 is the commit tagged `v1.0`. It is **not signed off**: its
+release run (`signoff run signoff/depth_cal.toml --release`,
+`runs/release_1.0.rst`) ended in `SIGNOFF FAIL depth_cal (not signed off):
+28 passed; failed: slack, electrical`. It ships the database of `signoff_3`
+(DRC, LVS and antenna clean, clock-pin slew met), built by the flow scripts
+of commit 3a76419, which the release's scripts equal; its views are those
+that `make views` wrote and `make check-views` passed in `signoff_3`.
+Open at release: the slew, capacitance and input-port buffer misses and one
+shift-mode hold path (-28 ps) in sign-off, and idle power (15.8%) and the
+trunk layer rule (106 nets) in the own checks.
+
 ## Layout of the repository
 
 | folder | contents |
