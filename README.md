@@ -171,7 +171,7 @@ There is no flat-timing script: the design is one flat level.
 
 ## Release 1.0
 
-Release 1.0 is the commit tagged `v1.0`. It is **not signed off**: its
+Release 1.0 is commit aeee05b, tagged `v1.0`. It is **not signed off**: its
 release run (`signoff run signoff/depth_cal.toml --release`,
 `runs/release_1.0.rst`) ended in `SIGNOFF FAIL depth_cal (not signed off):
 28 passed; failed: slack, electrical`. It ships the database of `signoff_3`
