@@ -60,6 +60,11 @@ foreach net [$block getNets] {
 
 remove_fillers
 global_route -start_incremental
+# Every port that switches gets a buffer: sign-off found 26 inputs (resets,
+# stream data, two scan inputs) that met logic directly, and the hold miss
+# of scan_in[4] in shift mode at ff (-28 ps) was one of them. Clock ports
+# are left out by the command.
+buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
 foreach name $upsized {
   set inst [$block findInst $name]
@@ -141,6 +146,13 @@ dict for {name entry} $middles {
   puts "middle split: $name, [split_middle $middle $parts] leaves in $parts parts"
 }
 
+# The nets that this repair creates have no parasitics until they are
+# routed, and the repair took them for short: its 74 new buffers were all
+# clkbuf_1, and sign-off read up to 3.4 ns of slew behind them (269 pins
+# over at ss). The weakest buffers are therefore kept out of the repair.
+set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf_2 \
+  */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
+set_dont_use $weak_buffers
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin

@@ -22,6 +22,7 @@ GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(F
 ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route_trunks.tcl flow/route.tcl
 ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/finish.tcl
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
+                    flow/access_retry.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
@@ -106,10 +107,18 @@ build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
 	FINISH_IN=build/route/antennas.odb FINISH_OUT=build/route/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/finish.log -exit flow/finish.tcl
 
+# A round that the router stops with DRT-1231 (no access point on a pin) is
+# run again once its cell has moved by a site (flow/access_retry.tcl).
 define antenna_rounds
 	for round in 1 2 3 4; do \
 	  ROUND_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$$round.log \
-	    -exit flow/antenna_round.tcl > /dev/null || { tail -20 $(basename $(1))_$$round.log; exit 1; }; \
+	    -exit flow/antenna_round.tcl > /dev/null || { \
+	    grep -q 'DRT-1231' $(basename $(1))_$$round.log || { tail -20 $(basename $(1))_$$round.log; exit 1; }; \
+	    ROUND_DB=$(1) ROUND_LOG=$(basename $(1))_$$round.log $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	      -log $(basename $(1))_$${round}_retry.log -exit flow/access_retry.tcl > /dev/null \
+	      || { tail -20 $(basename $(1))_$${round}_retry.log; exit 1; }; \
+	    ROUND_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$$round.log \
+	      -exit flow/antenna_round.tcl > /dev/null || { tail -20 $(basename $(1))_$$round.log; exit 1; }; }; \
 	  if [ -f $(1).clean ]; then echo "antennas clean after $$((round - 1)) rounds"; break; fi; \
 	done; \
 	[ -f $(1).clean ] || echo "antenna violations left after 4 rounds"

@@ -74,3 +74,9 @@ which built the released database of ``signoff_3``, so that the release
 builds what it ships; the ECO change of commit 70c6794 and the retry of
 commit fa27820 stay in the history as the next step, with the router stop
 above still to be solved.
+
+A later trial on the database that the fill stage refused: one more
+detailed route in a session of its own (the signal pass's own procedure,
+met5 kept to the trunks) routed the five open nets and ended with no
+violation, so a route of what is left open after the antenna rounds is the
+piece the retry lacked.
