@@ -64,11 +64,9 @@ and the causes; `runs/runs.csv` lists every decisive run.
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 70c6794) printed
-`ci: 6 passed, 0 failed` in 12 minutes, with sign-off's coverage and
-mutants checks among its steps. The commits after it change records, the
-release's scripts (back to those of `signoff_3`) and one own check's report
-header, none of which CI runs except through the same make targets.
+CI (`.ci/run` on a fresh clone with an empty HOME, commit e86b7a6) printed
+`ci: 6 passed, 0 failed` in 13 minutes, with sign-off's coverage and
+mutants checks among its steps.
 
 Closed:
 
