@@ -22,7 +22,7 @@ GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(F
 ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route_trunks.tcl flow/route.tcl
 ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/finish.tcl
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
-                    flow/access_retry.tcl \
+                    flow/access_retry.tcl flow/route_open.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
@@ -140,6 +140,8 @@ build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/eco_route.log -exit flow/eco_route.tcl
 	$(call antenna_rounds,build/final/eco.odb)
+	OPEN_DB=build/final/eco.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/route_open.log \
+	  -exit flow/route_open.tcl
 	FINISH_IN=build/final/eco.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
