@@ -14,23 +14,28 @@ block.
 
 The picture is the routed design of run `signoff_3` (commit 7bf9e86).
 
-**The design is not signed off.** The latest whole sign-off run,
-`signoff_3` (commit 7bf9e86), ended in SIGNOFF FAIL: 24 checks passed,
-DRC, LVS, antenna and the clock-pin slew among them; slack failed on one
-shift-mode hold path (-28 ps) and electrical stayed open (slew and
+**The design is not signed off.** Release 1.0 ships the database of
+`signoff_3` (commit 7bf9e86), which ended in SIGNOFF FAIL: 24 checks
+passed, DRC, LVS, antenna and the clock-pin slew among them; slack failed
+on one shift-mode hold path (-28 ps) and electrical stayed open (slew and
 capacitance behind the ECO's own new buffers, 26 unbuffered input ports).
-Antenna, DRC and clocks were marked failed only because their pending rows
-no longer covered a miss; those rows are gone, and the two remaining misses
-now have rows of their own. A fix of both causes in the ECO (commit 70c6794)
-ran as `eco_4` and stopped before a database came out, on a router fault
-in its antenna round (`runs/eco_4.rst`), so release 1.0 ships the database
-of `signoff_3` with the scripts that built it. Two own checks miss: idle
-power and the clock-trunk layer rule.
+Its release run failed on those two only (`runs/release_1.0.rst`).
+
+The latest whole run, `signoff_4` (flow of commit 7a2328a), built on the
+same route stage with an ECO that buffers every input and keeps the
+weakest buffers out of its repair: hold is met (+13 ps in shift mode at
+ff), no port is unbuffered, and slew misses fell from 269 to 51 pins at ss.
+But a router fault in its first antenna round (DRT-1231) and the retry
+that works round it left one reset net, `net541`, open, so routing, LVS
+and parasitics failed there, and the own clock-tree and idle-power checks
+could not run on it (`runs/signoff_4.rst`, `runs/eco_4.rst`). Two own
+checks miss on both runs: idle power and the clock-trunk layer rule.
 
 ## Targets and results
 
-Figures come from run `signoff_3` (commit 7bf9e86) unless the row says
-otherwise. The SRAMs have only a typical timing view, so paths through them
+Figures come from run `signoff_3` (commit 7bf9e86), the released
+database, unless the row says otherwise; `runs/signoff_4.rst` compares
+the later run with it. The SRAMs have only a typical timing view, so paths through them
 and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
@@ -103,18 +108,24 @@ Open:
 - Slew, capacitance and port buffers (electrical): in `signoff_3` every
   traced pin over the limit sat behind one of the 74 `clkbuf_1` that the
   ECO's repair inserted on nets that have no parasitics until they are
-  routed, and 26 input ports reached logic directly. Commit 70c6794 makes
-  the ECO buffer inputs too and keeps `buf_1`, `buf_2`, `clkbuf_1` and
-  `clkbuf_2` out of its repair; its run `eco_4` repaired and routed, but
-  its first antenna round stopped with DRT-1231 on a register's reset pin
-  that the ECO's own route had reached, and a retry that moved the cell one
-  site (commit fa27820) left five of its nets unrouted at fill
-  (`runs/eco_4.rst`). Both commits are set back in the release's scripts.
-- Hold in shift mode: the -28 ps path of `signoff_3` starts at the
-  unbuffered port `scan_in[4]`; the input buffers above are its fix, not
-  judged. The shift SDC's two waivers (the temperature reading register and
-  the request synchronizer's first stage) were in force in `signoff_3`, a
-  whole run, and each keeps its written reason.
+  routed, and 26 input ports reached logic directly. The ECO of commit
+  70c6794 buffers inputs too and keeps `buf_1`, `buf_2`, `clkbuf_1` and
+  `clkbuf_2` out of its repair: in `signoff_4` no port is unbuffered, and
+  51 pins at ss (worst 1.47 ns), 3 at tt and one SRAM output over
+  capacitance remain, not yet traced.
+- Hold in shift mode: the -28 ps path of `signoff_3` started at the
+  unbuffered port `scan_in[4]`; with its input buffer it reads +13 ps in
+  `signoff_4`. The shift SDC's two waivers (the temperature reading register
+  and the request synchronizer's first stage) were in force in both whole
+  runs, and each keeps its written reason.
+- An open net in `signoff_4`: the first antenna round after the ECO's route
+  stops with DRT-1231 on the reset pin of
+  `u_phase_grid/u_lower_walker/resident_state[0]`, a pin that the ECO's own
+  route had reached at the same place. The retry (moving the register one
+  site, commit fa27820) and a route of nets without wire after the rounds
+  (commit 7a2328a) got the run through fill, but the reset net `net541` was
+  left in eight pieces with no violation reported; the route of open nets
+  must look for opens, not only for nets without wire.
 - Trunks below met4: 106 of 365 clock trunk nets in `signoff_3` (92 of 358
   at the route stage of `route_4`) have wire on met1 to met3 more than 5 um
   from a pin. The trunk pass leaves 66, where the windows of clock cells that
