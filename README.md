@@ -189,7 +189,9 @@ of commit 3a76419, which the release's scripts equal; its views are those
 that `make views` wrote and `make check-views` passed in `signoff_3`.
 Open at release: the slew, capacitance and input-port buffer misses and one
 shift-mode hold path (-28 ps) in sign-off, and idle power (15.8%) and the
-trunk layer rule (106 nets) in the own checks.
+trunk layer rule (106 nets) in the own checks. The flow scripts after
+the release (commit 7a2328a on) differ in the final stage and built the
+database of `signoff_4`, which is not released.
 
 ## Layout of the repository
 
