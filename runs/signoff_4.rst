@@ -88,4 +88,10 @@ Own checks on the same database
    check-idle-power: FAIL     no power for the load window (the open net has no parasitics)
    check-compliance: FAIL     trunks 106 of 365, padding 0, bands 0, signals 0
 
-The views and their check were still running when this record was written.
+   views: pass
+   check-views: FAIL          3 of the hand-off SDC's slack comparisons differ from sign-off by more than 5 ps:
+     func at tt setup +0.0088 ns, shift at tt hold -0.0079 ns, shift at ff hold -0.0058 ns
+
+The views' check passed on ``signoff_3``; why the hand-off SDC on this
+database reads up to 9 ps away from sign-off was not traced (the open net
+carries partial parasitics in both extractions).
