@@ -27,8 +27,9 @@ weakest buffers out of its repair: hold is met (+13 ps in shift mode at
 ff), no port is unbuffered, and slew misses fell from 269 to 51 pins at ss.
 But a router fault in its first antenna round (DRT-1231) and the retry
 that works round it left one reset net, `net541`, open, so routing, LVS
-and parasitics failed there, and the own clock-tree and idle-power checks
-could not run on it (`runs/signoff_4.rst`, `runs/eco_4.rst`). Two own
+and parasitics failed there, the own clock-tree and idle-power checks
+could not run on it, and the views' check read the hand-off SDC up to 9 ps
+away from sign-off (`runs/signoff_4.rst`, `runs/eco_4.rst`). Two own
 checks miss on both runs: idle power and the clock-trunk layer rule.
 
 ## Targets and results
