@@ -8,7 +8,8 @@ source flow/trunks.tcl
 # site, the same cell routed. When a round stops so, this script moves each
 # named pin's cell one site to the west, legalizes with padding and the
 # clock tree's cells locked, takes the wires off the nets of every cell that
-# moved, and the round runs again.
+# moved and lists those nets, and the round runs again once the listed nets
+# are routed in a session of their own (flow/route_open.tcl).
 set database $::env(ROUND_DB)
 set log $::env(ROUND_LOG)
 set channel [open $log r]
@@ -42,6 +43,7 @@ set locked [lock_tree_cells $trunks]
 detailed_placement
 unlock_cells $locked
 set moved 0
+set listed [open [file rootname $database]_retry_nets.txt a]
 foreach inst [$block getInsts] {
   if {[dict get $before [$inst getName]] eq [$inst getLocation]} {
     continue
@@ -49,10 +51,14 @@ foreach inst [$block getInsts] {
   incr moved
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      puts $listed [$net getName]
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
     }
   }
 }
+close $listed
 puts "pin access retry: $moved cells moved"
 write_db $database

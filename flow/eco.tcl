@@ -154,6 +154,137 @@ set weak_buffers [get_lib_cells {*/sky130_fd_sc_hd__buf_1 */sky130_fd_sc_hd__buf
   */sky130_fd_sc_hd__clkbuf_1 */sky130_fd_sc_hd__clkbuf_2}]
 set_dont_use $weak_buffers
 repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
+
+# SIGN-OFF MARGIN ON THE EXTRACTED NETS
+# repair_design judges a net that it has changed on estimates, and this
+# session has none (EST-0027), so it stops short of its margin: signoff_4
+# kept 51 pins over 0.75 ns at ss, among them an o21ai_0 at 1.47 ns that the
+# repair never changed, though this session reads it at 1.48 ns on the
+# route's extraction, and wire buffers that it sized to read 0.74 ns here
+# and 0.79 ns at sign-off. It also left an SRAM output at 29.6 fF against
+# the view's 27.56 fF. This pass reads the slews on the extracted
+# parasitics against the limit less the margin, and sizes each driver up
+# within its function, or buffers its net half way to the loads where it
+# is the largest already (once: the new nets have no parasitics until they
+# are routed); SRAM outputs over the margin get a buffer beside the pin. Clock
+# nets are left to the clock-tree steps.
+proc stronger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> base size]} {
+    return NULL
+  }
+  foreach next {1 2 4 6 8 12 16} {
+    if {$next > $size && [set stronger [[ord::get_db] findMaster ${base}_$next]] ne "NULL"} {
+      return $stronger
+    }
+  }
+  return NULL
+}
+
+proc load_middle {driver net} {
+  set xs 0
+  set ys 0
+  set count 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [[$iterm getInst] getLocation] x y
+      incr xs $x
+      incr ys $y
+      incr count
+    }
+  }
+  lassign [$driver getLocation] x y
+  if {!$count} {
+    return [list $x $y]
+  }
+  return [list [expr {($x + $xs / $count) / 2}] [expr {($y + $ys / $count) / 2}]]
+}
+
+proc margin_buffer {net x y} {
+  global margin_buffers
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  incr margin_buffers
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name margin_buf_$margin_buffers -net_name margin_net_$margin_buffers
+}
+
+set margin_buffers 0
+set buffered [dict create]
+set clock_names [dict create]
+foreach net [trunk_nets] {
+  dict set clock_names [$net getName] 1
+}
+set slew_limit 0.75
+set_max_transition [expr {$slew_limit * (1 - $electrical_margin / 100.0)}] [current_design]
+for {set pass 1} {$pass <= 3} {incr pass} {
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set drivers [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
+      }
+    }
+  }
+  if {![dict size $drivers]} {
+    break
+  }
+  set sized 0
+  set first_buffer $margin_buffers
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    set stronger [expr {[[$inst getMaster] isBlock] ? "NULL" : [stronger_master [$inst getMaster]]}]
+    if {$stronger ne "NULL"} {
+      $inst swapMaster $stronger
+      incr sized
+    } elseif {![dict exists $buffered $name]} {
+      # The buffer goes half way to the loads, since the wire is long
+      # for the strongest cell of the driver's kind. The timer keeps the
+      # net's extracted wire between the driver and the buffer until the
+      # route, so a buffered driver is buffered once only.
+      dict set buffered $name 1
+      puts "slew margin: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
+      margin_buffer $net {*}[load_middle $inst $net]
+    }
+  }
+  puts "slew margin, pass $pass: [dict size $drivers] drivers over [expr {$slew_limit * (1 - $electrical_margin / 100.0)}] ns, $sized sized up, [expr {$margin_buffers - $first_buffer}] buffered"
+}
+set_max_transition $slew_limit [current_design]
+
+set channel [open $sram_dir/[lindex $sram_masters 0].lib r]
+regexp {max_capacitance\s*:\s*([0-9.eE+-]+)} [read $channel] -> sram_cap_limit
+close $channel
+set cap_limit [expr {$sram_cap_limit * (1 - $electrical_margin / 100.0)}]
+set sram_buffered 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isOutputSignal] || [set net [$iterm getNet]] eq "NULL"} {
+      continue
+    }
+    sta::redirect_string_begin
+    report_net -digits 5 [$net getName]
+    set report [sta::redirect_string_end]
+    if {![regexp {Total capacitance: [0-9.]+-([0-9.]+)} $report -> cap]} {
+      error "no capacitance for [$net getName] in: $report"
+    }
+    if {$cap > $cap_limit} {
+      set box [$iterm getBBox]
+      margin_buffer $net [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+      incr sram_buffered
+      puts "sram output margin: [$inst getName]/[[$iterm getMTerm] getName] $cap pF, buffered"
+    }
+  }
+}
+puts "sram output margin: $sram_buffered outputs over $cap_limit pF buffered"
 repair_timing -setup -setup_margin $setup_margin -skip_gate_cloning
 repair_timing -hold -hold_margin $hold_margin
 set_padding

@@ -20,7 +20,8 @@ PLACE_INPUTS     := flow/common.tcl flow/place.tcl flow/scan_stitch.tcl flow/rep
 CTS_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/scan_enable.tcl flow/clock_tree_build.tcl flow/macro_pin_flops.tcl flow/cts.tcl $(FUNC_SDC_FILES)
 GRT_INPUTS       := flow/common.tcl flow/scan_free.tcl flow/global_route.tcl $(FUNC_SDC_FILES)
 ROUTE_INPUTS     := flow/common.tcl flow/trunks.tcl flow/route_trunks.tcl flow/route.tcl
-ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/finish.tcl
+ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/access_retry.tcl flow/route_open.tcl \
+                    flow/finish.tcl
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
@@ -108,8 +109,11 @@ build/route/depth_cal.odb: build/route/detailed.odb $(STAMPS)/antennas.sum
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/route/finish.log -exit flow/finish.tcl
 
 # A round that the router stops with DRT-1231 (no access point on a pin) is
-# run again once its cell has moved by a site (flow/access_retry.tcl).
+# run again once its cell has moved by a site (flow/access_retry.tcl) and
+# the moved cell's nets are routed in a session of their own
+# (flow/route_open.tcl).
 define antenna_rounds
+	rm -f $(basename $(1))_retry_nets.txt; \
 	for round in 1 2 3 4; do \
 	  ROUND_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$$round.log \
 	    -exit flow/antenna_round.tcl > /dev/null || { \
@@ -117,6 +121,8 @@ define antenna_rounds
 	    ROUND_DB=$(1) ROUND_LOG=$(basename $(1))_$$round.log $(OPENROAD) -no_init -threads $(FLOW_CORES) \
 	      -log $(basename $(1))_$${round}_retry.log -exit flow/access_retry.tcl > /dev/null \
 	      || { tail -20 $(basename $(1))_$${round}_retry.log; exit 1; }; \
+	    OPEN_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$${round}_open.log \
+	      -exit flow/route_open.tcl > /dev/null || { tail -20 $(basename $(1))_$${round}_open.log; exit 1; }; \
 	    ROUND_DB=$(1) $(OPENROAD) -no_init -threads $(FLOW_CORES) -log $(basename $(1))_$$round.log \
 	      -exit flow/antenna_round.tcl > /dev/null || { tail -20 $(basename $(1))_$$round.log; exit 1; }; }; \
 	  if [ -f $(1).clean ]; then echo "antennas clean after $$((round - 1)) rounds"; break; fi; \
@@ -142,6 +148,7 @@ build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	$(call antenna_rounds,build/final/eco.odb)
 	OPEN_DB=build/final/eco.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/route_open.log \
 	  -exit flow/route_open.tcl
+	$(call antenna_rounds,build/final/eco.odb)
 	FINISH_IN=build/final/eco.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
