@@ -189,9 +189,10 @@ read_spef $spef
 set ::clock_tree_built 1
 read_constraints constraints/$mode.sdc
 set_propagated_clock [all_clocks]
-if {$corner eq "ss_100C_1v60"} {
-  write_sdc -no_timestamp $out/depth_cal_$mode.sdc
-}
+# The port budgets hang on the register nearest the mean clock arrival,
+# which can be another register at another corner (signoff_4: 9 ps apart
+# at tt), so each corner and mode has an SDC of its own.
+write_sdc -no_timestamp $out/depth_cal_${mode}_$corner.sdc
 if {$mode ne "func"} {
   exit
 }

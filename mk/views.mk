@@ -13,12 +13,13 @@ VIEWS_TIMING ?= $(BUILD)/signoff/depth_cal/timing
 .PHONY: views check-views
 
 # The slow functional session comes first: it writes the views without a
-# corner, and the shift session reads its SPEF.
+# corner. Each corner's functional session writes the SPEF that the shift
+# session at that corner reads.
 views:
 	@test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	for session in $(VIEW_CORNERS:%=%:func) ss_100C_1v60:shift; do \
+	for session in $(VIEW_CORNERS:%=%:func) $(VIEW_CORNERS:%=%:shift); do \
 	  corner=$${session%:*}; mode=$${session#*:}; \
 	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 	    $(OPENROAD) -no_init -exit -log $(VIEWS_DIR)/$${corner}_$$mode.log flow/views.tcl > /dev/null \

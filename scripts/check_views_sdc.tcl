@@ -4,14 +4,14 @@ set mode $::env(CHECK_MODE)
 set corner $::env(CHECK_CORNER)
 set views $::env(VIEWS_DIR)
 set reports $::env(VIEWS_TIMING)
-set sdc $views/depth_cal_$mode.sdc
+set sdc $views/depth_cal_${mode}_$corner.sdc
 set netlist $views/depth_cal.v
 set spef $views/depth_cal_$corner.spef
 
-# The port budgets hang on the register nearest the mean clock arrival, and
-# the hand-off SDC names the one that the slow session chose. At another
-# corner sign-off may pick a different register within a few ps of the mean.
-set tolerance 0.005
+# Each corner and mode has its own hand-off SDC, which names the register
+# that the port budgets hang on at that corner, as sign-off's does; the
+# slacks are compared to the report's four decimals.
+set tolerance 0.0001
 
 proc fail {text} {
   global mode corner
@@ -99,7 +99,7 @@ foreach {side signed} [list max $signed_setup min $signed_hold] {
   set check [expr {$side eq "max" ? "setup" : "hold"}]
   set difference [expr {$slack - $signed}]
   set verdict [expr {abs($difference) <= $tolerance ? "pass" : "FAIL"}]
-  puts [format "hand-off SDC, %s at %s: %s worst slack %.4f ns, sign-off %.4f ns, difference %+.4f ns (within %.3f): %s" \
+  puts [format "hand-off SDC, %s at %s: %s worst slack %.4f ns, sign-off %.4f ns, difference %+.4f ns (within %.4f): %s" \
     $mode $corner $check $slack $signed $difference $tolerance $verdict]
   if {$verdict ne "pass"} {
     set failed 1
