@@ -772,6 +772,45 @@ module depth_cal_tb;
     directed_on = 1'b0;
   endtask
 
+  // SCAN MODE
+  // scan_mode bypasses the reset synchronizers, the memory side's included.
+  // The decoders then start loading at the release itself, so s_axis_tready
+  // rises exactly two cycles sooner than after the same reset in functional
+  // mode. scan_en stays low, and scan_mode only changes while rst_n is low.
+  localparam int SYNC_EDGES = 2;   // clk edges of a release through reset_sync
+
+  task automatic ready_after_reset(bit test_mode, output int cycles);
+    #1;
+    rst_n = 1'b0;
+    #(RESET_NS / 2);
+    scan_mode = test_mode;
+    #(RESET_NS / 2);
+    rst_n = 1'b1;
+    cycles = 0;
+    do begin
+      @(negedge clk);
+      step_wait($sformatf("s_axis_tready after reset with scan_mode %0d", test_mode), ++cycles);
+    end while (!s_axis_tready);
+  endtask
+
+  task automatic scan_release();
+    int functional;
+    int test;
+    int again;
+    directed_start();
+    @(negedge clk);
+    ready_after_reset(1'b0, functional);
+    ready_after_reset(1'b1, test);
+    ready_after_reset(1'b0, again);
+    if (test != functional - SYNC_EDGES)
+      fail("scan_release", $sformatf("s_axis_tready rose %0d cycles after the release in scan mode and %0d in functional mode, expected %0d fewer",
+                                     test, functional, SYNC_EDGES));
+    if (again != functional)
+      fail("scan_release", $sformatf("s_axis_tready rose %0d cycles after a functional release, then %0d after one that followed scan mode",
+                                     functional, again));
+    directed_on = 1'b0;
+  endtask
+
   // MAIN
   int unsigned watchdog_cycles = 0;
 
@@ -829,6 +868,7 @@ module depth_cal_tb;
       for (int freq = 0; freq < 2; freq++)
         for (int delay = 0; delay < 2; delay++)
           cut_grid_write(1'(freq), delay);
+      scan_release();
     end
     report();
   end
