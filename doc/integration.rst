@@ -6,7 +6,10 @@ It holds the seven SRAM macros and about 59,000 standard cells, and it is
 supplied, clocked and tested through the pins listed below. ``make views``
 writes the hand-off views from the routed database: GDS, the LEF abstract,
 Liberty timing models at ss_100C_1v60, tt_025C_1v80 and ff_n40C_1v95 (mode
-func), the netlist, SPEF and the SDC of modes func and shift.
+func), the netlist, SPEF, and an SDC for each mode (func, shift) at each of
+those corners. The SDCs differ only in the register that the port budgets
+are referenced to, which is the one nearest the mean clock arrival at that
+corner.
 
 Every figure in these notes comes from run ``signoff_3`` (commit 7bf9e86)
 unless another run is named. The block is not signed off. That run ended in

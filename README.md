@@ -59,7 +59,7 @@ and the power and IR figures are estimates.
 | DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_3` | met |
 | scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_3` | met |
 | coverage | 90% lines and branches | 99.64% lines, 98.70% branches | `signoff_3`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2` (commit 625f2f4): 26 of 30, 19 of 20 | `signoff_3`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_3`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure or fails in the
 command. `runs/signoff_1.rst` to `runs/signoff_3.rst` hold the tool's lines
@@ -157,10 +157,19 @@ Known weaknesses:
   keep them.
 - Mutant 97 in the grid walkers survives: it leaves `run_next` wrong only
   where it is reloaded before use, so nothing observable changes. In the
-  `--seed 2` draw, 4 and 15 (flops that clear at the first clock of a reset
-  their reader is still held in) and 14 and 16 (scan-mode only, which the
-  benches do not exercise) survive, and control mutant 92 of that draw is
-  judged equivalent by reasoning, not proved. Spare reads above the grid
+  `--seed 2` draw, mutant 16 (the memory-side reset held low in scan mode)
+  is caught by the scan-mode release step of run `reset_core`, and three
+  survive. Mutant 4 removes the reset of `reading_valid` in `temp_if`, which
+  then clears at the first `clk` edge of any core reset, while its reader
+  `coef_interp` is held in reset well past that edge. Mutant 15 removes the
+  reset of the request synchronizer's second stage in `temp_if`, which
+  takes the first stage's 0 at the first edge of a reset; before that edge
+  it can only reload `reading`, which is loaded again together with the
+  `reading_valid` that lets it be used. Mutant 14 holds the test enable of
+  one coefficient word's clock gate low, which shows only with `scan_en` or
+  `scan_mode` high, where the word reloads undefined read data that no
+  specified output uses. No test can catch these three. Control mutant 92
+  of that draw is judged equivalent by reasoning, not proved. Spare reads above the grid
   (92 and 101 of the first draw) are caught by a read-range check in the
   512-word SRAM model.
 - RTL simulations from a random start fail `temp_ack_reset` at 44 ns in 4 of
@@ -219,7 +228,7 @@ Python 3 and the sky130A PDK at `$PDK_ROOT` with the sky130 SRAM macros.
 |---|---|
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the flow through placement with its checks and `signoff run --early`, the macro-pin, scan shift and four-state checks |
 | `make signoff` | the flow from RTL to GDS, then the whole `signoff` run and every own check side by side, the views, and the views' check last (about an hour after the flow); `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv` |
-| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at three corners (one session each), netlists with and without physical-only cells, SPEF per corner, SDC by mode |
+| `make views` | hand-off views in `build/views`: GDS, LEF, Liberty at three corners (one session each), netlists with and without physical-only cells, SPEF per corner, SDC per mode and corner |
 | `make check-views` | the abstract against the database, each Liberty against routed timing, each hand-off SDC alone against sign-off's worst slacks |
 | `make synth floorplan place cts grt route final gds` | the flow, one saved database per stage under `build/` |
 | `make final-picture` | the layout picture of the final database |
