@@ -330,7 +330,11 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-global_route -end_incremental
+# The incremental global route of this routed database reads about 1,600
+# gcell overflows on met1 and met3 with none of this stage's edits (a trial
+# session), and signoff_4's route of it ended clean, so its overflow is
+# allowed; the detailed route is judged by its own violations.
+global_route -end_incremental -allow_congestion
 
 # The route has a session of its own without timing views, since the timer
 # crashes on the cover cell of the keep-out, which has no Liberty.

@@ -175,8 +175,35 @@ if {$cut_count != 5} {
 
 # Extraction leaves the timer without parasitics, so they are read back from
 # the SPEF. The shift session reads the functional session's SPEF.
+#
+# The clock tree's cells and nets under u_temp_if/clk_hold carry that
+# hierarchical name after a flat prefix (clknet_0_u_temp_if/clk_hold), which
+# the timer here cannot find when it reads a SPEF, so those nets went
+# without parasitics in the timing model (temp_data by 30 to 80 ps off the
+# routed timing). The model's session renames them in its own copy of the
+# database and reads a SPEF of its own; the hand-off netlist and SPEF keep
+# the names of the database.
 set spef $out/depth_cal_$corner.spef
-if {$mode eq "func"} {
+if {$mode eq "model"} {
+  set scopes [dict create]
+  foreach module_inst [$block getModInsts] {
+    dict set scopes [$module_inst getName] 1
+  }
+  set renamed 0
+  foreach object [concat [$block getInsts] [$block getNets]] {
+    set name [$object getName]
+    set slash [string first / $name]
+    if {$slash > 0 && ![dict exists $scopes [string range $name 0 [expr {$slash - 1}]]]} {
+      if {![$object rename [string map {/ _} $name]]} {
+        error "cannot rename $name for the timing model"
+      }
+      incr renamed
+    }
+  }
+  puts "timing model: $renamed cells and nets renamed"
+  set spef $out/model_$corner.spef
+}
+if {$mode ne "shift"} {
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
   write_spef $spef
@@ -185,33 +212,43 @@ read_spef $spef
 
 # CONSTRAINTS
 # Port budgets are set against the mean clock arrival, so the parasitics
-# must be in place before the SDC is read.
+# must be in place before the SDC is read. The timing model's session reads
+# the functional SDC without its driving cells: write_timing_model counts
+# a driving cell into every arc, the clock pins' included, where the chip's
+# own drivers would be counted a second time and hold would read better at
+# the chip than it is. The timer has no command that removes one.
 set ::clock_tree_built 1
-read_constraints constraints/$mode.sdc
+if {$mode eq "model"} {
+  rename set_driving_cell sdc_set_driving_cell
+  proc set_driving_cell {args} {}
+  read_constraints constraints/func.sdc
+} else {
+  read_constraints constraints/$mode.sdc
+}
 set_propagated_clock [all_clocks]
 # The port budgets hang on the register nearest the mean clock arrival,
 # which can be another register at another corner (signoff_4: 9 ps apart
 # at tt), so each corner and mode has an SDC of its own.
-write_sdc -no_timestamp $out/depth_cal_${mode}_$corner.sdc
-if {$mode ne "func"} {
+if {$mode ne "model"} {
+  write_sdc -no_timestamp $out/depth_cal_${mode}_$corner.sdc
   exit
 }
 
 # TIMING MODEL
-# Functional mode, with the input drivers of the interface specification.
-# The output tables are indexed by the load at the pin, so the SDC's own
-# output load is taken off first. The timer keeps the parasitics that it
-# reduced with the old load, so the SPEF is read again.
+# Functional mode. The output tables are indexed by the load at the pin, so
+# the SDC's own output load is taken off first. The timer keeps the
+# parasitics that it reduced with the old load, so the SPEF is read again.
 set_load 0 [all_outputs]
 read_spef $spef
+file delete $spef
 set liberty $out/depth_cal_$corner.lib
 write_timing_model -library_name depth_cal_$corner $liberty
 set channel [open $liberty r]
 set text [read $channel]
 close $channel
 set note "Functional mode (scan_en and scan_mode low) at $corner, without on-chip\
-  variation derates. Inputs are driven by sky130_fd_sc_hd__buf_2, whose delay into\
-  each pin is included. Paths through the SRAM macros rest on their typical-only\
+  variation derates. Every input, the clock pins included, is taken as ideal, with\
+  no driving cell, so the driver's delay into each pin is the chip's to add. Paths through the SRAM macros rest on their typical-only\
   timing view, so figures on those paths are estimates."
 set count [regsub {comment\s*: "";} $text "comment : \"$note\";" text]
 # The area attribute is written without its semicolon.

@@ -25,6 +25,8 @@ ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
+FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/antenna_round.tcl flow/access_retry.tcl \
+                    flow/route_open.tcl flow/finish.tcl
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -55,6 +57,7 @@ INPUTS_grt       = $(GRT_INPUTS)
 INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_antennas  = $(ANTENNA_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
+INPUTS_faults    = $(FAULTS_INPUTS)
 INPUTS_extract   = flow/common.tcl flow/extract.tcl
 INPUTS_clock_slew = flow/common.tcl flow/clock_slew.tcl $(FUNC_SDC_FILES)
 INPUTS_gds       = $(GDS_INPUTS)
@@ -142,14 +145,27 @@ build/final/route_max.spef build/final/route_min.spef &: build/route/depth_cal.o
 build/final/clock_drivers.txt: build/final/route_max.spef build/final/route_min.spef $(STAMPS)/clock_slew.sum
 	$(OPENROAD) -no_init -log build/final/clock_slew.log -exit flow/clock_slew.tcl
 
-build/final/depth_cal.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
+build/final/eco.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
+	rm -f build/final/eco_drc.rpt build/final/eco_open_drc.rpt
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/final.log -exit flow/eco.tcl
 	$(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/eco_route.log -exit flow/eco_route.tcl
 	$(call antenna_rounds,build/final/eco.odb)
 	OPEN_DB=build/final/eco.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/route_open.log \
 	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/eco.odb)
-	FINISH_IN=build/final/eco.odb FINISH_OUT=build/final/depth_cal \
+
+# ROUTING FAULTS, FILL
+# Nets that the ECO's routing left with a violation are routed again on the
+# ECO's own guides (flow/route_faults.tcl).
+build/final/depth_cal.odb: build/final/eco.odb $(STAMPS)/faults.sum
+	cp build/final/eco.odb build/final/faults.odb
+	FAULTS_PHASE=guides FAULTS_GUIDES=build/final/faults_guides.txt FAULTS_GUIDE_DB=build/final/eco_placed.odb \
+	  FAULTS_REPORTS="build/final/eco_drc.rpt build/final/eco_open_drc.rpt" \
+	  $(OPENROAD) -no_init -log build/final/faults_guides.log -exit flow/route_faults.tcl
+	FAULTS_PHASE=route FAULTS_GUIDES=build/final/faults_guides.txt FAULTS_DB=build/final/faults.odb \
+	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/faults_route.log -exit flow/route_faults.tcl
+	$(call antenna_rounds,build/final/faults.odb)
+	FINISH_IN=build/final/faults.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
 # GDS

@@ -13,13 +13,13 @@ VIEWS_TIMING ?= $(BUILD)/signoff/depth_cal/timing
 .PHONY: views check-views
 
 # The slow functional session comes first: it writes the views without a
-# corner. Each corner's functional session writes the SPEF that the shift
-# session at that corner reads.
+# corner. Each corner's functional session writes the SPEF and the SDC, and
+# the shift and timing-model sessions at that corner read the SPEF.
 views:
 	@test -f $(VIEWS_DB) || { echo "views: no database $(VIEWS_DB)"; exit 1; }
 	@test -f $(VIEWS_GDS) || { echo "views: no GDS $(VIEWS_GDS)"; exit 1; }
 	@mkdir -p $(VIEWS_DIR)
-	for session in $(VIEW_CORNERS:%=%:func) $(VIEW_CORNERS:%=%:shift); do \
+	for session in $(VIEW_CORNERS:%=%:func) $(VIEW_CORNERS:%=%:shift) $(VIEW_CORNERS:%=%:model); do \
 	  corner=$${session%:*}; mode=$${session#*:}; \
 	  VIEW_CORNER=$$corner VIEW_MODE=$$mode VIEWS_DIR=$(VIEWS_DIR) VIEWS_DB=$(VIEWS_DB) \
 	    $(OPENROAD) -no_init -exit -log $(VIEWS_DIR)/$${corner}_$$mode.log flow/views.tcl > /dev/null \

@@ -36,6 +36,16 @@ purpose, in a scratch folder under ``build/``, and failed as it should.
        and ``scan_in[3]`` cut
      - ``must stand in the south row in MX``, keep-out intrusions and
        ``chain 3 forks or stops after 0 flops``, exit 1
+   * - ``make check-views`` (abstract)
+     - a copy of the ``signoff_4`` abstract with the pin of
+       ``s_axis_tdata[0]`` moved from the west face to the east face
+     - ``abstract: signal pins: FAIL, 1 of 142: s_axis_tdata[0] on met3 E,
+       database met3 W``, ``abstract: FAIL``
+   * - ``make check-views`` (Liberty)
+     - a copy of the ``signoff_4`` Liberty at tt_025C_1v80 with the
+       clock-to-output of ``s_axis_tready`` raised by 0.1 ns
+     - ``s_axis_tready  clk  clock to output at 0.01675 pF  rise  2.8014
+       2.7044  FAIL``, ``Liberty at tt_025C_1v80: FAIL``
    * - the flow's own stops
      - a floating scan input, a repair buffer without supply connection, an
        SDC with a name that matches nothing, a macro moved off grid and onto

@@ -117,8 +117,10 @@ quiet {link_design depth_cal} $black_box
 quiet [list read_spef $spef] {^$}
 
 # The clocks and electrical constraints of the flow. The timing model is
-# written without derates and uncertainty, so both are set to none here and
-# a slack turns straight into the model's figure.
+# written without derates, uncertainty or input drivers, so all three are
+# set to none here and a slack turns straight into the model's figure.
+rename set_driving_cell sdc_set_driving_cell
+proc set_driving_cell {args} {}
 read_sdc constraints/clocks_func.sdc
 read_sdc constraints/electrical.sdc
 set_propagated_clock [all_clocks]
