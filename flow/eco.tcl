@@ -59,7 +59,6 @@ foreach net [$block getNets] {
 }
 
 remove_fillers
-global_route -start_incremental
 # Every port that switches gets a buffer: sign-off found 26 inputs (resets,
 # stream data, two scan inputs) that met logic directly, and the hold miss
 # of scan_in[4] in shift mode at ff (-28 ps) was one of them. Clock ports
@@ -164,10 +163,10 @@ repair_design -slew_margin $electrical_margin -cap_margin $electrical_margin
 # and 0.79 ns at sign-off. It also left an SRAM output at 29.6 fF against
 # the view's 27.56 fF. This pass reads the slews on the extracted
 # parasitics against the limit less the margin, and sizes each driver up
-# within its function, or buffers its net half way to the loads where it
-# is the largest already (once: the new nets have no parasitics until they
-# are routed); SRAM outputs over the margin get a buffer beside the pin. Clock
-# nets are left to the clock-tree steps.
+# within its function, or buffers its net where it is the largest already
+# (once: the new nets have no parasitics until they are routed); SRAM
+# outputs over the margin get a buffer beside the pin. Clock nets are left
+# to the clock-tree steps.
 proc stronger_master {master} {
   if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> base size]} {
     return NULL
@@ -180,30 +179,11 @@ proc stronger_master {master} {
   return NULL
 }
 
-proc load_middle {driver net} {
-  set xs 0
-  set ys 0
-  set count 0
-  foreach iterm [$net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lassign [[$iterm getInst] getLocation] x y
-      incr xs $x
-      incr ys $y
-      incr count
-    }
-  }
-  lassign [$driver getLocation] x y
-  if {!$count} {
-    return [list $x $y]
-  }
-  return [list [expr {($x + $xs / $count) / 2}] [expr {($y + $ys / $count) / 2}]]
-}
-
 proc margin_buffer {net x y} {
   global margin_buffers
   set dbu [[ord::get_db_block] getDbUnitsPerMicron]
   incr margin_buffers
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_4 -net [$net getName] \
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
     -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
     -buffer_name margin_buf_$margin_buffers -net_name margin_net_$margin_buffers
 }
@@ -244,13 +224,14 @@ for {set pass 1} {$pass <= 3} {incr pass} {
       $inst swapMaster $stronger
       incr sized
     } elseif {![dict exists $buffered $name]} {
-      # The buffer goes half way to the loads, since the wire is long
-      # for the strongest cell of the driver's kind. The timer keeps the
-      # net's extracted wire between the driver and the buffer until the
-      # route, so a buffered driver is buffered once only.
+      # The buffer stands beside the driver and takes the whole wire. Half
+      # way to the loads (eco_5) it left an o311ai_4 at 0.78 ns on the
+      # first half. The timer keeps the net's extracted wire between the
+      # driver and the buffer until the route, so a buffered driver is
+      # buffered once only.
       dict set buffered $name 1
       puts "slew margin: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
-      margin_buffer $net {*}[load_middle $inst $net]
+      margin_buffer $net {*}[$inst getLocation]
     }
   }
   puts "slew margin, pass $pass: [dict size $drivers] drivers over [expr {$slew_limit * (1 - $electrical_margin / 100.0)}] ns, $sized sized up, [expr {$margin_buffers - $first_buffer}] buffered"
@@ -330,11 +311,19 @@ dict for {name net} $touched {
   }
 }
 puts "eco: [dict size $touched] nets to route again"
-# The incremental global route of this routed database reads about 1,600
-# gcell overflows on met1 and met3 with none of this stage's edits (a trial
-# session), and signoff_4's route of it ended clean, so its overflow is
-# allowed; the detailed route is judged by its own violations.
-global_route -end_incremental -allow_congestion
+# GLOBAL ROUTE OF THE NETS TO ROUTE AGAIN
+# An incremental global route of this routed database read about 1,600
+# gcell overflows on met1 and met3 with or without the margin pass; with it
+# the route stopped (GRT-0232), and allowed to overflow it sent walker nets
+# round congested gcells, which came back from the router up to five times
+# as long (eco_5). A plain global route, with the global-route stage's
+# adjustments, routes only the nets without wire, and read no overflow.
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+foreach layer {met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
+global_route -congestion_iterations 30
 
 # The route has a session of its own without timing views, since the timer
 # crashes on the cover cell of the keep-out, which has no Liberty.
