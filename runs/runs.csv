@@ -34,3 +34,5 @@ signoff_3,7bf9e86,3,whole sign-off (FAIL: slack, electrical open; antenna, drc, 
 eco_4,fa27820,3,ECO (stopped: DRT-1231 in the first antenna round; after the retry five nets unrouted at fill),,,0.82,,0.05,,0,,eco_4.rst
 release_1.0,6405287,3,release run on the signoff_3 build (SIGNOFF FAIL: slack, electrical; 28 passed),,,1.21,,-0.03,0,0,5230770,release_1.0.rst
 signoff_4,7a2328a,3,whole sign-off (FAIL: routing, lvs, parasitics on one open net; electrical open; hold met),,,1.00,,0.01,0,0,5230774,signoff_4.rst
+eco_5,c98597a,3,ECO with the slew-margin pass (incremental global route overflow allowed; one short over the coefficient SRAM routed again on the ECO's guides),,,,,,1722,0,,eco_5.rst
+signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker nets detoured),,,1.00,,0.006,0,0,5230774,signoff_5.rst

@@ -2,7 +2,7 @@ Sign-off run ``signoff_4``
 ==========================
 
 ``make signoff SIGNOFF_FLAGS=--record`` on the build of ``route_4`` and the
-final stage of commit 7a2328a (run ``eco_5``: the ECO with input buffers
+final stage of commit 7a2328a (the ECO with input buffers
 and without ``buf_1``, ``buf_2``, ``clkbuf_1`` and ``clkbuf_2``, the
 pin-access retry, and a route of the nets left open after the antenna
 rounds). Not from an empty build. ``signoff`` 1.6d. Release 1.0 does not
