@@ -79,6 +79,15 @@ in a session of its own, then runs the antenna rounds and fill. Here it
 routed ``net3470`` with no violation in one minute, and the antennas were
 clean.
 
+What followed
+-------------
+
+``signoff_5`` failed on electrical alone, with 228 of its 263 slew misses
+on walker nets that the ECO's route had taken round the overflowed gcells
+(``runs/signoff_5.rst``). Commit 1595657 replaces the incremental global
+route, and its allowed overflow, with a plain global route of the nets
+without wire.
+
 Not judged here
 ---------------
 
