@@ -194,7 +194,7 @@ if {$mode eq "model"} {
     set name [$object getName]
     set slash [string first / $name]
     if {$slash > 0 && ![dict exists $scopes [string range $name 0 [expr {$slash - 1}]]]} {
-      if {![$object rename [string map {/ _} $name]]} {
+      if {![$object rename [string map {\\/ _ / _} $name]]} {
         error "cannot rename $name for the timing model"
       }
       incr renamed
