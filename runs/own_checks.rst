@@ -46,6 +46,12 @@ purpose, in a scratch folder under ``build/``, and failed as it should.
        clock-to-output of ``s_axis_tready`` raised by 0.1 ns
      - ``s_axis_tready  clk  clock to output at 0.01675 pF  rise  2.8014
        2.7044  FAIL``, ``Liberty at tt_025C_1v80: FAIL``
+   * - ``make check-views`` (hand-off SDC)
+     - a copy of the ``signoff_5`` hand-off SDC of mode func at
+       tt_025C_1v80 with the setup uncertainty of ``clk`` raised from
+       0.375 to 0.475 ns
+     - ``setup worst slack 3.3613 ns, sign-off 3.4613 ns, difference
+       -0.1000 ns (within 0.0001): FAIL``
    * - the flow's own stops
      - a floating scan input, a repair buffer without supply connection, an
        SDC with a name that matches nothing, a macro moved off grid and onto
