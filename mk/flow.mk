@@ -25,8 +25,8 @@ ANTENNA_INPUTS   := flow/common.tcl flow/trunks.tcl flow/antenna_round.tcl flow/
 FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.tcl flow/eco_route.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl \
                     flow/finish.tcl $(FUNC_SDC_FILES)
-FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/antenna_round.tcl flow/access_retry.tcl \
-                    flow/route_open.tcl flow/finish.tcl
+FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/slew_touchup.tcl flow/antenna_round.tcl \
+                    flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -154,9 +154,11 @@ build/final/eco.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/eco.odb)
 
-# ROUTING FAULTS, FILL
+# ROUTING FAULTS, SLEW TOUCH-UP, FILL
 # Nets that the ECO's routing left with a violation are routed again on the
-# ECO's own guides (flow/route_faults.tcl).
+# ECO's own guides (flow/route_faults.tcl), and drivers over the slew limit
+# less its margin on a new extraction are sized up or buffered and their
+# nets routed again (flow/slew_touchup.tcl).
 build/final/depth_cal.odb: build/final/eco.odb $(STAMPS)/faults.sum
 	cp build/final/eco.odb build/final/faults.odb
 	FAULTS_PHASE=guides FAULTS_GUIDES=build/final/faults_guides.txt FAULTS_GUIDE_DB=build/final/eco_placed.odb \
@@ -164,6 +166,12 @@ build/final/depth_cal.odb: build/final/eco.odb $(STAMPS)/faults.sum
 	  $(OPENROAD) -no_init -log build/final/faults_guides.log -exit flow/route_faults.tcl
 	FAULTS_PHASE=route FAULTS_GUIDES=build/final/faults_guides.txt FAULTS_DB=build/final/faults.odb \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/faults_route.log -exit flow/route_faults.tcl
+	for phase in extract size; do \
+	  TOUCHUP_PHASE=$$phase TOUCHUP_DB=build/final/faults.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/touchup_$$phase.log -exit flow/slew_touchup.tcl || exit 1; \
+	done
+	OPEN_DB=build/final/faults.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup_route.log \
+	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/faults.odb)
 	FINISH_IN=build/final/faults.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl

@@ -1,0 +1,131 @@
+source flow/common.tcl
+source flow/trunks.tcl
+
+# SLEW TOUCH-UP
+# The ECO judges slew on the route stage's extraction, and the nets it
+# routes again come back longer or shorter: signoff_6 kept 62 pins over
+# 0.75 ns at ss (worst 1.09 ns), on about twenty drivers whose nets the ECO
+# had rerouted. This step extracts the routed database once more and
+# sizes up, or buffers beside it, each driver over the limit less the
+# ECO's margin. Extraction rewrites the router's wires in memory, so it has
+# a session of its own.
+set database $::env(TOUCHUP_DB)
+set spef [file rootname $database]_touchup.spef
+read_db $database
+
+if {$::env(TOUCHUP_PHASE) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.max.calibre
+  write_spef $spef
+  exit 0
+}
+
+read_slow_corner
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_constraints
+set_propagated_clock [all_clocks]
+read_spef $spef
+set_routing_layers -signal met1-met4 -clock met4-met5
+
+set before [dict create]
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
+}
+set clock_names [dict create]
+set trunks [trunk_nets]
+foreach net $trunks {
+  dict set clock_names [$net getName] 1
+}
+
+proc stronger_master {master} {
+  if {![regexp {^(sky130_fd_sc_hd__[a-z0-9]+)_(\d+)$} [$master getName] -> base size]} {
+    return NULL
+  }
+  foreach next {1 2 4 6 8 12 16} {
+    if {$next > $size && [set stronger [[ord::get_db] findMaster ${base}_$next]] ne "NULL"} {
+      return $stronger
+    }
+  }
+  return NULL
+}
+
+# DRIVERS OVER THE MARGIN
+set slew_limit 0.75
+set margin 15
+set_max_transition [expr {$slew_limit * (1 - $margin / 100.0)}] [current_design]
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set report [sta::redirect_string_end]
+set_max_transition $slew_limit [current_design]
+set drivers [dict create]
+foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+  set iterm [$block findITerm $pin]
+  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
+    continue
+  }
+  foreach driver [$net getITerms] {
+    if {[$driver isOutputSignal]} {
+      dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
+    }
+  }
+}
+
+# SIZE OR BUFFER
+set sized 0
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+dict for {name entry} $drivers {
+  lassign $entry inst net
+  set stronger [expr {[[$inst getMaster] isBlock] ? "NULL" : [stronger_master [$inst getMaster]]}]
+  if {$stronger ne "NULL"} {
+    puts "touch-up: $name [[$inst getMaster] getName] -> [$stronger getName]"
+    $inst swapMaster $stronger
+    incr sized
+    continue
+  }
+  incr buffered
+  lassign [$inst getLocation] x y
+  puts "touch-up: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name touchup_buf_$buffered -net_name touchup_net_$buffered
+}
+puts "touch-up: [dict size $drivers] drivers over [expr {$slew_limit * (1 - $margin / 100.0)}] ns, $sized sized up, $buffered buffered"
+if {![dict size $drivers]} {
+  exit 0
+}
+
+# LEGALIZE
+set_padding
+set locked [lock_tree_cells $trunks]
+detailed_placement
+unlock_cells $locked
+
+# NETS TO ROUTE AGAIN
+set touched [dict create]
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+puts "touch-up: [dict size $touched] nets to route again"
+set_global_routing_layer_adjustment met1 0.45
+set_global_routing_layer_adjustment met2 0.35
+foreach layer {met3 met4 met5} {
+  set_global_routing_layer_adjustment $layer 0.1
+}
+global_route -congestion_iterations 30
+write_db $database
