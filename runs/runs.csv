@@ -36,3 +36,4 @@ release_1.0,6405287,3,release run on the signoff_3 build (SIGNOFF FAIL: slack, e
 signoff_4,7a2328a,3,whole sign-off (FAIL: routing, lvs, parasitics on one open net; electrical open; hold met),,,1.00,,0.01,0,0,5230774,signoff_4.rst
 eco_5,c98597a,3,ECO with the slew-margin pass (incremental global route overflow allowed; one short over the coefficient SRAM routed again on the ECO's guides),,,,,,1722,0,,eco_5.rst
 signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker nets detoured),,,1.00,,0.006,0,0,5230774,signoff_5.rst
+signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed),,,0.99,,0.005,0,0,5230774,signoff_6.rst
