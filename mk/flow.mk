@@ -27,6 +27,8 @@ FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.
                     flow/finish.tcl $(FUNC_SDC_FILES)
 FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/slew_touchup.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
+TOUCHUP_INPUTS   := flow/common.tcl flow/trunks.tcl flow/slew_touchup.tcl flow/antenna_buffer.tcl flow/antenna_round.tcl \
+                    flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -58,6 +60,7 @@ INPUTS_route     = $(ROUTE_INPUTS)
 INPUTS_antennas  = $(ANTENNA_INPUTS)
 INPUTS_final     = $(FINAL_INPUTS)
 INPUTS_faults    = $(FAULTS_INPUTS)
+INPUTS_touchup   = $(TOUCHUP_INPUTS)
 INPUTS_extract   = flow/common.tcl flow/extract.tcl
 INPUTS_clock_slew = flow/common.tcl flow/clock_slew.tcl $(FUNC_SDC_FILES)
 INPUTS_gds       = $(GDS_INPUTS)
@@ -154,12 +157,12 @@ build/final/eco.odb: build/final/clock_drivers.txt $(STAMPS)/final.sum
 	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/eco.odb)
 
-# ROUTING FAULTS, SLEW TOUCH-UP, FILL
+# ROUTING FAULTS, SLEW TOUCH-UP
 # Nets that the ECO's routing left with a violation are routed again on the
 # ECO's own guides (flow/route_faults.tcl), and drivers over the slew limit
 # less its margin on a new extraction are sized up or buffered and their
 # nets routed again (flow/slew_touchup.tcl).
-build/final/depth_cal.odb: build/final/eco.odb $(STAMPS)/faults.sum
+build/final/faults.odb: build/final/eco.odb $(STAMPS)/faults.sum
 	cp build/final/eco.odb build/final/faults.odb
 	FAULTS_PHASE=guides FAULTS_GUIDES=build/final/faults_guides.txt FAULTS_GUIDE_DB=build/final/eco_placed.odb \
 	  FAULTS_REPORTS="build/final/eco_drc.rpt build/final/eco_open_drc.rpt" \
@@ -173,7 +176,24 @@ build/final/depth_cal.odb: build/final/eco.odb $(STAMPS)/faults.sum
 	OPEN_DB=build/final/faults.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup_route.log \
 	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/faults.odb)
-	FINISH_IN=build/final/faults.odb FINISH_OUT=build/final/depth_cal \
+
+# SECOND TOUCH-UP, FILL
+# The touch-up's own sizing loads the drivers of the cells it sized up, and
+# its route reroutes nets it did not touch, so it runs once more; a macro
+# input still over the antenna ratio after the rounds gets a buffer beside
+# the pin (flow/antenna_buffer.tcl).
+build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
+	cp build/final/faults.odb build/final/touchup.odb
+	for phase in extract size; do \
+	  TOUCHUP_PHASE=$$phase TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/touchup2_$$phase.log -exit flow/slew_touchup.tcl || exit 1; \
+	done
+	ANTENNA_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/antenna_buffer.log \
+	  -exit flow/antenna_buffer.tcl
+	OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup2_route.log \
+	  -exit flow/route_open.tcl
+	$(call antenna_rounds,build/final/touchup.odb)
+	FINISH_IN=build/final/touchup.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
 # GDS
