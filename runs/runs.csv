@@ -37,3 +37,4 @@ signoff_4,7a2328a,3,whole sign-off (FAIL: routing, lvs, parasitics on one open n
 eco_5,c98597a,3,ECO with the slew-margin pass (incremental global route overflow allowed; one short over the coefficient SRAM routed again on the ECO's guides),,,,,,1722,0,,eco_5.rst
 signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker nets detoured),,,1.00,,0.006,0,0,5230774,signoff_5.rst
 signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed),,,0.99,,0.005,0,0,5230774,signoff_6.rst
+signoff_7,6e04b81,3,sign-off on the first slew touch-up (stopped before DRC; FAIL: antenna 1 net and 2 slew pins at ss),,,,,,0,0,5230774,signoff_7.rst
