@@ -11,9 +11,10 @@ those corners. The SDCs differ only in the register that the port budgets
 are referenced to, which is the one nearest the mean clock arrival at that
 corner.
 
-Every figure in these notes comes from run ``signoff_3`` (commit 7bf9e86)
-unless another run is named. The block is not signed off. That run ended in
-SIGNOFF FAIL, and several of its misses touch the chip (see Open items).
+Every figure in these notes comes from run ``signoff_8`` (commit dacfbed)
+unless another run is named. That run ended in SIGNOFF PASS. Two of the
+project's own targets are missed on it, idle power and the clock-trunk
+layer rule (see Open items), so the block is not signed off as a whole.
 
 Abstract and met5 bands
 -----------------------
@@ -25,7 +26,7 @@ block's lower edge, for ``k`` = 0 to 46, across the full width. The block's
 met5 power straps and its met5 clock trunks lie in the 30 um strips between
 the bands.
 
-In the layout of ``signoff_3`` the compliance report finds no block shape
+In the layout of ``signoff_8`` the compliance report finds no block shape
 in the bands and no signal wire on met5, and the views' abstract check
 (``make check-views``) passed on that database.
 
@@ -113,8 +114,10 @@ edge. Positions are pin centres along the edge, from the block's origin.
 
 The budgets are maximum delays outside the block, measured from the mean
 arrival of the clock at the block's registers, and each has a minimum delay
-of 0 ns. The block assumes a sky130_fd_sc_hd__buf_2 driving every input and
-15 fF on every output. Ports are registered at the boundary and each is
+of 0 ns. The block's sign-off assumes a sky130_fd_sc_hd__buf_2 driving every
+input and 15 fF on every output. The timing models leave the driver out and
+take every input, the clock pins included, as ideal, so the chip adds the
+delay of its own drivers once. Ports are registered at the boundary and each is
 buffered. The scan ports carry no budget in mode func, nor the stream and
 temperature ports in mode shift. Those paths are held to one period inside
 the block. The function behind the ports is given in the
@@ -144,20 +147,20 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 3.175 ns
-     - 0.551 ns
-     - 3.083 ns
-     - 1.552 ns
+     - 3.167 ns
+     - 0.531 ns
+     - 3.089 ns
+     - 1.551 ns
    * - tt_025C_1v80
-     - 1.861 ns
-     - 0.306 ns
-     - 1.743 ns
+     - 1.857 ns
+     - 0.301 ns
+     - 1.749 ns
      - 0.856 ns
    * - ff_n40C_1v95
-     - 1.313 ns
-     - 0.219 ns
-     - 1.187 ns
-     - 0.574 ns
+     - 1.310 ns
+     - 0.223 ns
+     - 1.189 ns
+     - 0.573 ns
 
 Modes func and shift give the same figures. The specification's limits are
 0.6 ns of skew and 3.5 ns of insertion at every corner.
@@ -180,7 +183,7 @@ SRAMs' own supply pins are connected inside the block.
 
 Sign-off's static IR analysis feeds every strap at both of its ends (x =
 11.6 um and 2789.3 um, 92 points on each net) with ideal supplies. At the
-full-load power of 98.4 mW at tt_025C_1v80, in which each SRAM counts 5 mW
+full-load power of 98.6 mW at tt_025C_1v80, in which each SRAM counts 5 mW
 on top of its Liberty power, the worst drop is 0.28% on ``VDD`` (4.99 mV at
 ``u_phase_grid/u_ram_f0``) and 0.27% on ``VSS`` (4.90 mV at
 ``u_phase_grid/u_ram_f1``). The drops of the chip's grid and the block's add,
@@ -211,31 +214,31 @@ without cell delays, so glitch power is left out.
      - idle
      - frame average
    * - standard cells
-     - 33.68 mW
+     - 33.85 mW
      - 5.31 mW
-     - 12.40 mW
+     - 12.44 mW
    * - SRAMs, from their Liberty
      - 29.70 mW
      - 29.70 mW
      - 29.70 mW
    * - total
-     - 63.38 mW
+     - 63.55 mW
      - 35.01 mW
-     - 42.10 mW
+     - 42.14 mW
    * - SRAMs at 5 mW each, added as for IR
      - 35.0 mW
      - 35.0 mW
      - 35.0 mW
    * - total with the added SRAM power
-     - 98.38 mW
+     - 98.55 mW
      - 70.01 mW
-     - 77.10 mW
+     - 77.14 mW
 
 The full-load and idle rows come from the project's idle-power check, which
 splits standard cells from SRAMs in both windows. Idle standard-cell power is
-15.8% of full load, over the specification's 15% (see Open items).
-Sign-off's power check reads 98.4 mW for the same full-load window
-(33.69 mW standard cells, 29.70 mW SRAM Liberty, 35.0 mW added). The frame averages are computed here from the
+15.7% of full load, over the specification's 15% (see Open items).
+Sign-off's power check reads 98.57 mW for the same full-load window
+(standard cells, 29.70 mW SRAM Liberty and 35.0 mW added). The frame averages are computed here from the
 check's figures.
 
 Every SRAM figure rests on the macros' Liberty, which exists for the typical
@@ -344,7 +347,7 @@ latch (sky130_fd_sc_hd__dlxtn) where it goes from the ``clk_temp`` flops to
 ``clk`` flops, and no chain inverts. The chain order is in the hand-off
 netlist. No scan description for a pattern tool (STIL or scan DEF) is
 written. The project's scan shift simulation passed all eight chains on the
-routed netlist in ``signoff_3``.
+routed netlist in ``signoff_8``.
 
 Estimates and what was not checked
 ----------------------------------
@@ -369,20 +372,13 @@ Estimates and what was not checked
 Open items
 ----------
 
-These misses of ``signoff_3`` bear on integration. Their causes and the
-fixes made since are in the run records *Sign-off run signoff_3* and *ECO
-run eco_4*; the fixes have not yet built a database.
+These misses of ``signoff_8`` bear on integration. Their causes are in the
+run record *Sign-off run signoff_8* and in the open items of the project's
+notes.
 
-- 269 pins over the 0.75 ns slew limit at ss (worst 3.44 ns at ``din0[24]``
-  of the coefficient SRAM) and 16 over capacitance, all traced behind
-  buffers that the ECO inserted.
-- 26 input ports reach logic inside the block without a buffer (``rst_n``,
-  ``rst_temp_n``, 20 bits of ``s_axis_tdata``, ``s_axis_tuser[2]``,
-  ``s_axis_tvalid``, ``scan_in[2]`` and ``scan_in[4]``), so the chip's
-  drivers see those loads directly.
-- Hold in shift mode misses by 28 ps at ff from ``scan_in[4]`` to the first
-  register of its chain, so the chip's scan path into that pin needs that
-  much more delay.
-- Idle standard-cell power is 15.8% of full load against 15%.
+- Idle standard-cell power is 15.7% of full load against 15%.
 - 106 of 365 clock trunk nets have wire on met1 to met3 beyond pin access;
   this is inside the abstract's blockage and does not touch the chip.
+- Hold in mode shift at ff holds by 3.7 ps only, from ``scan_in[4]`` to the
+  first register of its chain, with the budget's minimum input delay of
+  0 ns; the chip's scan path into that pin must not arrive earlier.

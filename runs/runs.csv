@@ -38,3 +38,4 @@ eco_5,c98597a,3,ECO with the slew-margin pass (incremental global route overflow
 signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker nets detoured),,,1.00,,0.006,0,0,5230774,signoff_5.rst
 signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed),,,0.99,,0.005,0,0,5230774,signoff_6.rst
 signoff_7,6e04b81,3,sign-off on the first slew touch-up (stopped before DRC; FAIL: antenna 1 net and 2 slew pins at ss),,,,,,0,0,5230774,signoff_7.rst
+signoff_8,dacfbed,3,whole sign-off on the second slew touch-up and antenna buffer (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.99,,0.004,0,0,5230774,signoff_8.rst

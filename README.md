@@ -12,58 +12,50 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_3` (commit 7bf9e86).
+The picture is the routed design of run `signoff_8` (commit dacfbed).
 
-**The design is not signed off.** Release 1.0 ships the database of
-`signoff_3` (commit 7bf9e86), which ended in SIGNOFF FAIL: 24 checks
-passed, DRC, LVS, antenna and the clock-pin slew among them; slack failed
-on one shift-mode hold path (-28 ps) and electrical stayed open (slew and
-capacitance behind the ECO's own new buffers, 26 unbuffered input ports).
-Its release run failed on those two only (`runs/release_1.0.rst`).
-
-The latest whole run, `signoff_4` (flow of commit 7a2328a), built on the
-same route stage with an ECO that buffers every input and keeps the
-weakest buffers out of its repair: hold is met (+13 ps in shift mode at
-ff), no port is unbuffered, and slew misses fell from 269 to 51 pins at ss.
-But a router fault in its first antenna round (DRT-1231) and the retry
-that works round it left one reset net, `net541`, open, so routing, LVS
-and parasitics failed there, the own clock-tree and idle-power checks
-could not run on it, and the views' check read the hand-off SDC up to 9 ps
-away from sign-off (`runs/signoff_4.rst`, `runs/eco_4.rst`). Two own
-checks miss on both runs: idle power and the clock-trunk layer rule.
+**The sign-off command passes; two own targets are missed.** Run
+`signoff_8` (commit dacfbed, flow scripts of commit 3b3a017) ended in
+`SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS, antenna, timing in
+both modes at every corner, slew, capacitance, clocks and IR clean
+(`runs/signoff_8.rst`). The project's own checks pass on the same
+database for scan, four-state simulation, macro pins, skew and insertion
+and the gated share, and miss on two targets: idle power (15.7% of full
+load against 15%) and the clock-trunk layer rule (106 of 365 trunk nets
+with met1 to met3 wire beyond pin access). So the specification's
+targets are not all met, and the design is not signed off as a whole.
 
 ## Targets and results
 
-Figures come from run `signoff_3` (commit 7bf9e86), the released
-database, unless the row says otherwise; `runs/signoff_4.rst` compares
-the later run with it. The SRAMs have only a typical timing view, so paths through them
-and the power and IR figures are estimates.
+Figures come from run `signoff_8` (commit dacfbed) unless the row says
+otherwise. The SRAMs have only a typical timing view, so paths through
+them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +1.212 ns (both modes, three corners, extracted, 5% OCV) | `signoff_3` | met |
-| hold | 0 ns | -0.028 ns on one shift-mode path at ff (`scan_in[4]` straight into its chain's first register); func +0.037 ns at ff | `signoff_3` | missed |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_3` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_3` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 58,994 placed and routed (no taps or fill) | `signoff_3` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 46.5% routed | `place_d3`, `signoff_3` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2801.1 x 1867.4 um, 5,230,774 um2 | `signoff_3` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.551 / 3.175 ns at ss, 0.306 / 1.861 at tt, 0.219 / 1.313 at ff | `make check-clock-tree` in `signoff_3` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 127.11 ps worst, 0 of 5,291 pins over | `signoff_3` | met |
-| slew, capacitance, port buffers | Liberty, SDC | 269 pins over 0.75 ns at ss (worst 3.44 ns), 16 over capacitance, all traced behind the ECO's 74 new `clkbuf_1`; 26 input ports unbuffered | `signoff_3` | missed |
-| antenna | clean | 0 nets | `signoff_3` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.277% (4.99 mV) | `signoff_3` | met |
-| idle power | 15% of full load | 15.8% (5.309 of 33.679 mW standard-cell power) | `make check-idle-power` in `signoff_3` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_3` | met |
-| manufacturability rules | zero violations | trunks 106 of 365 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 | `make check-compliance` in `signoff_3` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_3` | met |
-| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_3` | met |
-| coverage | 90% lines and branches | 99.64% lines, 98.70% branches | `signoff_3`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_3`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.988 ns (both modes, three corners, extracted, 5% OCV) | `signoff_8` | met |
+| hold | 0 ns | +0.0037 ns at ff in mode shift (`scan_in[4]` to its chain's first register), +0.041 ns in mode func | `signoff_8` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_8` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_8` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,265 placed and routed (no taps or fill) | `signoff_8` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 46.6% routed | `place_d3`, `signoff_8` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2801.1 x 1867.4 um, 5,230,774 um2 | `signoff_8` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.531 / 3.167 ns at ss, 0.301 / 1.857 at tt, 0.223 / 1.310 at ff | `make check-clock-tree` in `signoff_8` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 126.17 ps worst, 0 of 5,291 pins over | `signoff_8` | met |
+| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst slew 0.631 ns at ss on an SRAM address pin, worst load 24.69 fF of 27.56 on an SRAM output), no unbuffered port | `signoff_8` | met |
+| antenna | clean | 0 nets | `signoff_8` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.277% (4.99 mV) | `signoff_8` | met |
+| idle power | 15% of full load | 15.7% (5.308 of 33.850 mW standard-cell power) | `make check-idle-power` in `signoff_8` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_8` | met |
+| manufacturability rules | zero violations | trunks 106 of 365 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_8` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_8` | met |
+| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_8` | met |
+| coverage | 90% lines and branches | 99.64% lines, 99.13% branches | `signoff_8`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_8`; a CI step | met |
 
-Every miss stands in `signoff/pending` with its figure or fails in the
-command. `runs/signoff_1.rst` to `runs/signoff_3.rst` hold the tool's lines
-and the causes; `runs/runs.csv` lists every decisive run.
+Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
+to `runs/signoff_8.rst` hold the tool's lines and the causes;
+`runs/runs.csv` lists every decisive run.
 
 ## Status
 
@@ -84,72 +76,80 @@ Closed:
 - The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
   placement, an own clock tree (`runs/cts_tree.rst`), clock trunks routed
   first and alone, signal routing with met5 closed to signals, antenna
-  rounds, fill, an ECO stage on extracted parasitics and the GDS.
-- In `signoff_3` the command passed lock, design, size, structure, bench,
-  equiv, crossings, placement, antenna, parasitics, corners, coverage, grid,
-  power, macros, gatesim, clocks (bar its stale row), constrained,
-  exceptions, sdc, routing, mutants, ir, rtl, lvs, drc and goals.
+  rounds, fill, an ECO stage on extracted parasitics, a route of nets left
+  with a fault on the ECO's own guides, two slew touch-ups on a new
+  extraction, a buffer beside each macro input still over the antenna
+  ratio, and the GDS.
+- Sign-off: `signoff_8` passed all 29 checks that apply (lock, design,
+  size, structure, bench, equiv, crossings, placement, antenna, coverage,
+  grid, gatesim, parasitics, electrical, corners, slack, macros, power,
+  clocks, constrained, sdc, exceptions, routing, mutants, ir, rtl, lvs, drc
+  and goals).
+- Slew, capacitance and port buffers: the ECO's repair judged the nets it
+  changed on no estimate at all (EST-0027), so a pass on the extracted nets
+  now sizes up or buffers every driver over 0.6375 ns, and the ECO's nets
+  are routed on a plain global route; two touch-ups on a new extraction
+  after the ECO's route take the rest (`runs/eco_5.rst`,
+  `runs/signoff_5.rst` to `runs/signoff_8.rst`). 269 pins over at ss in
+  `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
+  `signoff_8`.
+- Hold in shift mode: the -28 ps path of `signoff_3` started at the
+  unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
+  `signoff_8`. The shift SDC's two waivers (the temperature reading register
+  and the request synchronizer's first stage) were in force in every whole
+  run, and each keeps its written reason.
+- The open reset net of `signoff_4`: nets that a pin-access retry takes the
+  wires off are routed in a session of their own before the round runs
+  again; no retry was needed in `signoff_8`.
 - Routing layers: no signal on met5 and no shape in the met5 bands after
   every routing step, since the router takes a plain routing blockage as a
   cost only and a die-sized cover cell is used as the keep-out
   (`runs/trunks.rst`). Diodes are legalized with padding (0 padding faults).
-- The two shorts against the coefficient SRAM of `route_3`: registers that
-  drove SRAM pins from the far side of the macro now stand at their pins
-  (`runs/route_4.rst`); `route_4` ended with no violation and its antennas
-  clean after one repair round.
 - Clock-pin slew at tt: the ECO splits middle inverters with more than
-  eight leaves when one of their leaves misses (127 ps worst in `signoff_3`).
+  eight leaves when one of their leaves misses (126 ps worst in `signoff_8`).
 - Own checks on the routed design: skew and insertion, gating share, scan
   shift, four-state simulation, macro-pin flops.
-- Hand-off views and their checks (`make views`, `make check-views`, both
-  passing in `signoff_3`), and the integration notes (`doc/integration.rst`).
+- Hand-off views and their checks (`make views`, `make check-views`), with
+  an SDC for each mode and corner and timing models written without the
+  SDC's driving cells; and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Slew, capacitance and port buffers (electrical): in `signoff_3` every
-  traced pin over the limit sat behind one of the 74 `clkbuf_1` that the
-  ECO's repair inserted on nets that have no parasitics until they are
-  routed, and 26 input ports reached logic directly. The ECO of commit
-  70c6794 buffers inputs too and keeps `buf_1`, `buf_2`, `clkbuf_1` and
-  `clkbuf_2` out of its repair: in `signoff_4` no port is unbuffered, and
-  51 pins at ss (worst 1.47 ns), 3 at tt and one SRAM output over
-  capacitance remain, not yet traced.
-- Hold in shift mode: the -28 ps path of `signoff_3` started at the
-  unbuffered port `scan_in[4]`; with its input buffer it reads +13 ps in
-  `signoff_4`. The shift SDC's two waivers (the temperature reading register
-  and the request synchronizer's first stage) were in force in both whole
-  runs, and each keeps its written reason.
-- An open net in `signoff_4`: the first antenna round after the ECO's route
-  stops with DRT-1231 on the reset pin of
-  `u_phase_grid/u_lower_walker/resident_state[0]`, a pin that the ECO's own
-  route had reached at the same place. The retry (moving the register one
-  site, commit fa27820) and a route of nets without wire after the rounds
-  (commit 7a2328a) got the run through fill, but the reset net `net541` was
-  left in eight pieces with no violation reported; the route of open nets
-  must look for opens, not only for nets without wire.
-- Trunks below met4: 106 of 365 clock trunk nets in `signoff_3` (92 of 358
-  at the route stage of `route_4`) have wire on met1 to met3 more than 5 um
-  from a pin. The trunk pass leaves 66, where the windows of clock cells that
-  stand close together let a trunk through, and the signal and ECO routes
-  reroute trunks they find in violation with the lower layers open. Holding
-  the trunks as special nets crashes the router, and passes that routed the
-  faulty trunks again stalled (`runs/trunks.rst`).
-- Idle power 15.8% against 15% (`runs/idle_power.rst`): about 400 scattered
+- Trunks below met4: 106 of 365 clock trunk nets in `signoff_8` (and
+  `signoff_3`; 92 of 358 at the route stage of `route_4`) have wire on met1
+  to met3 more than 5 um from a pin. The trunk pass leaves 66, where the
+  windows of clock cells that stand close together let a trunk through, and
+  the signal and ECO routes reroute trunks they find in violation with the
+  lower layers open. Holding the trunks as special nets crashes the router,
+  and passes that routed the faulty trunks again stalled
+  (`runs/trunks.rst`).
+- Idle power 15.7% against 15% (`runs/idle_power.rst`): about 400 scattered
   ungated registers need 30 groups, 65 leaves and 38 balancing buffers that
   toggle while the stream is stalled. Not splitting their leaves gave 15.7%
   at the clock-tree stage but 160 clock pins over 135 ps at tt; larger
   groups and buffer leaves gained nothing. Closing it needs clock enables
   on the walkers' and SRAM pin registers, an RTL change that was not made.
-- `signoff_3` and the release run were made on the build cache (stages
-  reused by content), not from an empty build; a whole build takes about
-  four hours here and did not fit beside the closure runs.
-- The cell count is 59% above the plan's estimate, below the locked ceiling.
+- No whole run was made from an empty build: `signoff_8` reused the route
+  stage of `route_4` by content, and its final stage ran in three steps on
+  copies of the build (each later step on the database of the one before,
+  exactly as make chains them). A whole build takes about four hours here.
+- The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
 - Metal density is not checked (the command leaves it out by default).
 
 Known weaknesses:
 
+- The hold margin in shift mode at ff is 3.7 ps (`scan_in[4]` into its
+  chain's first register).
+- The antenna rounds' own global route can give a signal net a met5 guide
+  over an SRAM, where met5 is closed to signals (a short through the
+  coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
+  mends such a net, but the guide itself is not prevented. About 200 signal
+  nets carry met5 guides at the route stage, which the router keeps off met5.
+- The ECO and the slew touch-up share about ten lines (the search for a
+  stronger cell of the same function), left in both since a change to the
+  ECO rebuilds the whole final stage.
 - The global-route stage places antenna diodes without legalizing them with
   padding; the route stage relies on its first antenna round to do it
   (three such faults after the signal pass of `route_4`, none after the
@@ -184,7 +184,8 @@ Known weaknesses:
 - Ten registers that synthesis removed as constants are listed under
   `[[retimed]]`, so what they feed rests on sign-off's random runs.
 - The equivalence check leaves 52 of 17,498 compare points to 20,000 random
-  cycles rather than a proof (the command's own note in `signoff_3`).
+  cycles rather than a proof (the command's own note in `signoff_3` and
+  `signoff_8`).
 
 There is no flat-timing script: the design is one flat level.
 
