@@ -39,3 +39,4 @@ signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker net
 signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed),,,0.99,,0.005,0,0,5230774,signoff_6.rst
 signoff_7,6e04b81,3,sign-off on the first slew touch-up (stopped before DRC; FAIL: antenna 1 net and 2 slew pins at ss),,,,,,0,0,5230774,signoff_7.rst
 signoff_8,dacfbed,3,whole sign-off on the second slew touch-up and antenna buffer (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.99,,0.004,0,0,5230774,signoff_8.rst
+release_1.1,dacfbed,3,release run on the signoff_8 build (SIGNOFF PASS; 30 passed),,46.6,0.99,,0.004,0,0,5230774,release_1.1.rst

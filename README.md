@@ -189,6 +189,19 @@ Known weaknesses:
 
 There is no flat-timing script: the design is one flat level.
 
+## Release 1.1
+
+Release 1.1 is the commit tagged `v1.1`. Its release run
+(`signoff run signoff/depth_cal.toml --release`, `runs/release_1.1.rst`)
+ended in `SIGNOFF PASS depth_cal: 30 passed` on the database of
+`signoff_8`, built by the flow scripts of commit 3b3a017, which the
+release's scripts equal; its views are those that `make views` wrote and
+`make check-views` passed in `signoff_8`. The command signs it off. Two
+targets of the specification are not met by it, both in the own checks and
+in `signoff/pending`: idle power (15.7% of full load against 15%) and the
+clock-trunk layer rule (106 of 365 trunk nets). The build reused the route
+stage of `route_4` by content; no run from an empty build was made.
+
 ## Release 1.0
 
 Release 1.0 is commit aeee05b, tagged `v1.0`. It is **not signed off**: its
