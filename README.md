@@ -191,7 +191,7 @@ There is no flat-timing script: the design is one flat level.
 
 ## Release 1.1
 
-Release 1.1 is the commit tagged `v1.1`. Its release run
+Release 1.1 is commit b3d9455, tagged `v1.1`. Its release run
 (`signoff run signoff/depth_cal.toml --release`, `runs/release_1.1.rst`)
 ended in `SIGNOFF PASS depth_cal: 30 passed` on the database of
 `signoff_8`, built by the flow scripts of commit 3b3a017, which the
