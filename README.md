@@ -62,8 +62,8 @@ to `runs/signoff_8.rst` hold the tool's lines and the causes;
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit e86b7a6) printed
-`ci: 6 passed, 0 failed` in 13 minutes, with sign-off's coverage and
+CI (`.ci/run` on a fresh clone with an empty HOME, commit ec301b8) printed
+`ci: 6 passed, 0 failed` in 14 minutes, with sign-off's coverage and
 mutants checks among its steps.
 
 Closed:
