@@ -52,6 +52,6 @@ iterations) from the I and Q register.
 The split of every multiply into a carry-save stage and an add stage holds at
 ss with margin. The worst path is again the amplitude scaling of stage 15.
 The placed count stays 45% above the plan; the cell count is an estimate in the
-statement of work, and the limits' ceiling is 74,000. Not checked here: the
+specification, and the limits' ceiling is 74,000. Not checked here: the
 clock tree, routing and every corner but ss. The layout picture is
 ``place_d3.png``.

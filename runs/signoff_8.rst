@@ -95,7 +95,7 @@ Own checks
 
 The command signs the design off; the two own checks that miss (idle
 power and the clock-trunk layer rule) stand in ``signoff/pending``, so the
-targets of the statement of work are not all met.
+targets of the specification are not all met.
 
 Not judged
 ----------
