@@ -51,48 +51,68 @@ proc stronger_master {master} {
 }
 
 # DRIVERS OVER THE MARGIN
+# A driver that is sized up loads its own driver more, and on the empty
+# build of commit a6760c5 the second touch-up's 27 resized cells left seven
+# pins over 0.75 ns upstream (an xor2_1 at 0.868 ns into an xnor2_4). The
+# timer reads the new input capacitance on the same extraction, so the
+# check repeats until no driver is left over the margin.
 set slew_limit 0.75
 set margin 15
-set_max_transition [expr {$slew_limit * (1 - $margin / 100.0)}] [current_design]
-sta::redirect_string_begin
-report_check_types -max_slew -violators
-set report [sta::redirect_string_end]
-set_max_transition $slew_limit [current_design]
-set drivers [dict create]
-foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
-  set iterm [$block findITerm $pin]
-  if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
-    continue
-  }
-  foreach driver [$net getITerms] {
-    if {[$driver isOutputSignal]} {
-      dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
-    }
-  }
-}
-
-# SIZE OR BUFFER
 set sized 0
 set buffered 0
+set handled [dict create]
 set dbu [$block getDbUnitsPerMicron]
-dict for {name entry} $drivers {
-  lassign $entry inst net
-  set stronger [expr {[[$inst getMaster] isBlock] ? "NULL" : [stronger_master [$inst getMaster]]}]
-  if {$stronger ne "NULL"} {
-    puts "touch-up: $name [[$inst getMaster] getName] -> [$stronger getName]"
-    $inst swapMaster $stronger
-    incr sized
-    continue
+for {set pass 1} {$pass <= 4} {incr pass} {
+  set_max_transition [expr {$slew_limit * (1 - $margin / 100.0)}] [current_design]
+  sta::redirect_string_begin
+  report_check_types -max_slew -violators
+  set report [sta::redirect_string_end]
+  set_max_transition $slew_limit [current_design]
+  set drivers [dict create]
+  foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
+      continue
+    }
+    foreach driver [$net getITerms] {
+      if {[$driver isOutputSignal]} {
+        dict set drivers [[$driver getInst] getName] [list [$driver getInst] $net]
+      }
+    }
   }
-  incr buffered
-  lassign [$inst getLocation] x y
-  puts "touch-up: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
-  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name touchup_buf_$buffered -net_name touchup_net_$buffered
+
+  # SIZE OR BUFFER
+  set changed 0
+  dict for {name entry} $drivers {
+    lassign $entry inst net
+    if {[dict exists $handled $name] && [dict get $handled $name] eq "buffered"} {
+      continue
+    }
+    set stronger [expr {[[$inst getMaster] isBlock] ? "NULL" : [stronger_master [$inst getMaster]]}]
+    if {$stronger ne "NULL"} {
+      puts "touch-up: $name [[$inst getMaster] getName] -> [$stronger getName]"
+      $inst swapMaster $stronger
+      dict set handled $name sized
+      incr sized
+      incr changed
+      continue
+    }
+    incr buffered
+    incr changed
+    dict set handled $name buffered
+    lassign [$inst getLocation] x y
+    puts "touch-up: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
+    insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
+      -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+      -buffer_name touchup_buf_$buffered -net_name touchup_net_$buffered
+  }
+  puts "touch-up, pass $pass: [dict size $drivers] drivers over [expr {$slew_limit * (1 - $margin / 100.0)}] ns, $changed changed"
+  if {!$changed} {
+    break
+  }
 }
-puts "touch-up: [dict size $drivers] drivers over [expr {$slew_limit * (1 - $margin / 100.0)}] ns, $sized sized up, $buffered buffered"
-if {![dict size $drivers]} {
+puts "touch-up: [dict size $handled] drivers, $sized sized up, $buffered buffered"
+if {![dict size $handled]} {
   exit 0
 }
 
