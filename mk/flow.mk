@@ -28,7 +28,7 @@ FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.
 FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/slew_touchup.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
 TOUCHUP_INPUTS   := flow/common.tcl flow/trunks.tcl flow/slew_touchup.tcl flow/antenna_buffer.tcl flow/antenna_round.tcl \
-                    flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
+                    flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl mk/flow.mk $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
 .PHONY: synth floorplan place cts grt route final gds place-picture final-picture flow-ci check-floorplan check-early
@@ -181,7 +181,10 @@ build/final/faults.odb: build/final/eco.odb $(STAMPS)/faults.sum
 # The touch-up's own sizing loads the drivers of the cells it sized up, and
 # its route reroutes nets it did not touch, so it runs once more; a macro
 # input still over the antenna ratio after the rounds gets a buffer beside
-# the pin (flow/antenna_buffer.tcl).
+# the pin (flow/antenna_buffer.tcl). The antenna rounds reroute nets too
+# (signoff_10: a flop's output at 0.813 ns after them), so the extraction
+# is read a last time, and any driver over the margin is changed and
+# routed again before the fill.
 build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	cp build/final/faults.odb build/final/touchup.odb
 	for phase in extract size; do \
@@ -193,6 +196,16 @@ build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup2_route.log \
 	  -exit flow/route_open.tcl
 	$(call antenna_rounds,build/final/touchup.odb)
+	for phase in extract size; do \
+	  TOUCHUP_PHASE=$$phase TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/touchup3_$$phase.log -exit flow/slew_touchup.tcl || exit 1; \
+	done
+	if ! grep -q '^touch-up: 0 drivers' build/final/touchup3_size.log; then \
+	  OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup3_route.log \
+	    -exit flow/route_open.tcl || exit 1; \
+	  rm -f build/final/touchup.odb.clean; \
+	  $(call antenna_rounds,build/final/touchup.odb); \
+	fi
 	FINISH_IN=build/final/touchup.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 
