@@ -98,3 +98,60 @@ its route stage ``route_4`` read 16.0% again (5.316 of 33.249 mW, extracted),
 and idle power stays open: what would close it is fewer ungated registers,
 that is clock enables on the walkers' and SRAM pin registers, which load on
 every cycle in the frozen RTL, and no RTL change was made for it here.
+
+Data-driven clock gates (branch ``data-gating``)
+------------------------------------------------
+
+The gates that close it without an RTL change are data-driven: the floorplan
+gives a group of ungated flops a clock gate on the RTL's own cell, with the
+OR of D xor Q over the group as its enable, so that a flop is clocked
+exactly when its value changes (``flow/data_gating.tcl`` on the branch). The
+flops come from the gating report of ``signoff_8`` and its setup slack at ss
+(``scripts/data_gating_list.tcl`` on the branch). Each variant below ran from
+synthesis to the clock tree, with the idle check on placement parasitics as
+in the table above; the tree of ``signoff_8``'s scripts read 17.0% (5.684 of
+33.390 mW) there.
+
+.. list-table::
+   :header-rows: 1
+
+   * - variant
+     - idle share at the tree stage
+     - setup
+   * - 221 flops with at least 3.5 ns of slack, the SRAM pin flops without
+       their reset in the enable, two levels of or4
+     - 12.3% (3.927 of 31.931 mW)
+     - -0.18 ns on a walker gate's enable before the tree stage's repair,
+       +0.16 ns after
+   * - 134 flops with an asynchronous reset and at least 4.0 ns (commit
+       741f1e0)
+     - 15.3% (5.013 of 32.840 mW)
+     - -0.80 ns at global route: the two or4 stages took 1.28 and 1.87 ns
+   * - 200 flops: those, and the SRAM pin flops with ``rst_mem_n`` in their
+       group's enable; the OR as a NOR and NAND tree (commit 2ccca97)
+     - 12.7% (4.069 of 32.026 mW)
+     - +0.88 ns after the tree, -0.46 ns at global route on one enable (its
+       last inverter drives the wire to the gate, which the tree builder
+       moves to its tap)
+
+The SRAM pin flops carry most of the saving, since each macro's pin flops
+had a leaf of their own. Without the reset in the enable they would stay
+unknown in a four-state simulation of the netlist after reset, which is why
+the first variant was not taken further.
+
+The third variant ran on as a whole build, beside ``signoff_9``. Its
+detailed route ended after 64 iterations with 116 violations, 110 of them
+shorts, mostly between the SRAM pin gates' middle clock nets
+(``clk_*_u_cg_addr1_u_cell_middle_net``) and the SRAM macros, where the
+same route without the data-driven gates ends clean after 32 iterations.
+The gates, their enable trees and their clock groups crowd the macro pin
+edges, where the SRAM pin flops are placed. The build was stopped there,
+no later build has the gates, so the branch is not on the main line and
+idle power stays open. A reading of the change against the statement of work,
+by a reader who had no part in it, found nine faults and a latent one in
+the list's generator. The branch's design review lists the seven that
+concern the design, with their fixes (C2 to C8); the name-order grouping
+(C7) is not fixed, and the enables that scan cannot test (C8) are only
+stated. The other two were the default thread count of the flow, which the
+branch lowered to seven to run beside ``signoff_9``, and the opening
+comments of the new files.

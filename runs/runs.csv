@@ -40,3 +40,9 @@ signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 2
 signoff_7,6e04b81,3,sign-off on the first slew touch-up (stopped before DRC; FAIL: antenna 1 net and 2 slew pins at ss),,,,,,0,0,5230774,signoff_7.rst
 signoff_8,dacfbed,3,whole sign-off on the second slew touch-up and antenna buffer (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.99,,0.004,0,0,5230774,signoff_8.rst
 release_1.1,dacfbed,3,release run on the signoff_8 build (SIGNOFF PASS; 30 passed),,46.6,0.99,,0.004,0,0,5230774,release_1.1.rst
+gating_221,a6760c5,3,clock tree (trial: 221 flops behind data-driven gates on the floorplan of signoff_8's scripts; idle 12.3% on placement parasitics),,,0.21,,0.09,,,,idle_power.rst
+gating_134,741f1e0,3,global route (branch data-gating: 134 flops; idle 15.3% at the tree stage; stopped on -0.80 ns at two gate enables),,,-0.80,-3.46,0.08,,,,idle_power.rst
+gating_200,2ccca97,3,route (branch data-gating: 200 flops; idle 12.7% at the tree stage; detailed route left 116 violations; stopped),,,-0.46,-0.46,0.08,,116,,idle_power.rst
+signoff_9,a6760c5,3,whole sign-off from an empty build (FAIL: electrical only; 7 slew pins at ss; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_9.rst
+signoff_10,0a1163c,3,whole sign-off on signoff_9's build with the touch-ups rebuilt (FAIL: electrical only; 3 slew pins at ss; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_10.rst
+signoff_11,fd2fc19,3,whole sign-off on signoff_10's build with the touch-up step rebuilt (FAIL: electrical only; the same 3 slew pins; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_11.rst

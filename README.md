@@ -18,7 +18,11 @@ The picture is the routed design of run `signoff_8` (commit dacfbed).
 `signoff_8` (commit dacfbed, flow scripts of commit 3b3a017) ended in
 `SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS, antenna, timing in
 both modes at every corner, slew, capacitance, clocks and IR clean
-(`runs/signoff_8.rst`). The project's own checks pass on the same
+(`runs/signoff_8.rst`). It was not built from an empty build folder: the
+same scripts from an empty build (`signoff_9`) and two rebuilds of its
+touch-up steps failed on 7 and then 3 slew pins at ss, with every other
+check of the command passing (`runs/signoff_9.rst` to
+`runs/signoff_11.rst`). The project's own checks pass on the same
 database for scan, four-state simulation, macro pins, skew and insertion
 and the gated share, and miss on two targets: idle power (15.7% of full
 load against 15%) and the clock-trunk layer rule (106 of 365 trunk nets
@@ -54,7 +58,7 @@ them and the power and IR figures are estimates.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_8`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_8.rst` hold the tool's lines and the causes;
+to `runs/signoff_11.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -62,7 +66,7 @@ to `runs/signoff_8.rst` hold the tool's lines and the causes;
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit ec301b8) printed
+CI (`.ci/run` on a fresh clone with an empty HOME, commit fd2fc19) printed
 `ci: 6 passed, 0 failed` in 14 minutes, with sign-off's coverage and
 mutants checks among its steps.
 
@@ -92,7 +96,7 @@ Closed:
   after the ECO's route take the rest (`runs/eco_5.rst`,
   `runs/signoff_5.rst` to `runs/signoff_8.rst`). 269 pins over at ss in
   `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
-  `signoff_8`.
+  `signoff_8`, but 7 and 3 again from an empty build (see Open).
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
   `signoff_8`. The shift SDC's two waivers (the temperature reading register
@@ -127,12 +131,20 @@ Open:
   ungated registers need 30 groups, 65 leaves and 38 balancing buffers that
   toggle while the stream is stalled. Not splitting their leaves gave 15.7%
   at the clock-tree stage but 160 clock pins over 135 ps at tt; larger
-  groups and buffer leaves gained nothing. Closing it needs clock enables
-  on the walkers' and SRAM pin registers, an RTL change that was not made.
-- No whole run was made from an empty build: `signoff_8` reused the route
+  groups and buffer leaves gained nothing. Data-driven clock gates on 200 of
+  those registers (enable = OR of D xor Q, added at the floorplan, branch
+  `data-gating`) read 12.7% at the clock-tree stage against 17.0% without
+  them, but the whole build's detailed route left 116 violations where the
+  gates crowd the SRAM pin edges, so they are not on the main line.
+- No run from an empty build has passed. `signoff_8` reused the route
   stage of `route_4` by content, and its final stage ran in three steps on
-  copies of the build (each later step on the database of the one before,
-  exactly as make chains them). A whole build takes about four hours here.
+  copies of the build. The same scripts from an empty build (`signoff_9`,
+  commit a6760c5, three hours to the end of sign-off) failed only on 7
+  slew pins at ss, and two rebuilds of the touch-up steps on that build
+  (`signoff_10`, `signoff_11`) on 3 pins of one flop output, which the
+  touch-up could not find by name (`runs/signoff_11.rst`). The lookup is
+  fixed in commit 68ef7bf, and its rebuild of the touch-up steps
+  (`signoff_12`) had not ended when this README was written.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -147,6 +159,15 @@ Known weaknesses:
   coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
   mends such a net, but the guide itself is not prevented. About 200 signal
   nets carry met5 guides at the route stage, which the router keeps off met5.
+- The final stage reads slew on its own extraction three times (after the
+  ECO's route and after each touch-up's antenna rounds), but not after the
+  rounds of the third touch-up; a net that those rounds lengthen past
+  0.75 ns at ss is seen only by sign-off.
+- The ECO's slew-margin pass looks pins up by the timer's names, which lack
+  the database's escapes for bus bits, so it passes over every flop output
+  in silence, as the touch-up did until commit 68ef7bf. It is left as it is
+  because a change there rebuilds the whole final stage; the touch-ups now
+  take those pins.
 - The ECO and the slew touch-up share about ten lines (the search for a
   stronger cell of the same function), left in both since a change to the
   ECO rebuilds the whole final stage.
@@ -200,7 +221,8 @@ release's scripts equal; its views are those that `make views` wrote and
 targets of the specification are not met by it, both in the own checks and
 in `signoff/pending`: idle power (15.7% of full load against 15%) and the
 clock-trunk layer rule (106 of 365 trunk nets). The build reused the route
-stage of `route_4` by content; no run from an empty build was made.
+stage of `route_4` by content; a later build of the same scripts from an
+empty build folder (`signoff_9`) failed on 7 slew pins at ss.
 
 ## Release 1.0
 
