@@ -66,7 +66,7 @@ to `runs/signoff_11.rst` hold the tool's lines and the causes;
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit fd2fc19) printed
+CI (`.ci/run` on a fresh clone with an empty HOME, commit 4923842) printed
 `ci: 6 passed, 0 failed` in 14 minutes, with sign-off's coverage and
 mutants checks among its steps.
 
