@@ -46,3 +46,4 @@ gating_200,2ccca97,3,route (branch data-gating: 200 flops; idle 12.7% at the tre
 signoff_9,a6760c5,3,whole sign-off from an empty build (FAIL: electrical only; 7 slew pins at ss; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_9.rst
 signoff_10,0a1163c,3,whole sign-off on signoff_9's build with the touch-ups rebuilt (FAIL: electrical only; 3 slew pins at ss; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_10.rst
 signoff_11,fd2fc19,3,whole sign-off on signoff_10's build with the touch-up step rebuilt (FAIL: electrical only; the same 3 slew pins; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_11.rst
+signoff_12,68ef7bf,3,whole sign-off on signoff_11's build with both touch-up steps rebuilt (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.98,,0.005,0,0,5230774,signoff_12.rst

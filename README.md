@@ -12,53 +12,52 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_8` (commit dacfbed).
+The picture is the routed design of run `signoff_12` (commit 68ef7bf).
 
 **The sign-off command passes; two own targets are missed.** Run
-`signoff_8` (commit dacfbed, flow scripts of commit 3b3a017) ended in
-`SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS, antenna, timing in
-both modes at every corner, slew, capacitance, clocks and IR clean
-(`runs/signoff_8.rst`). It was not built from an empty build folder: the
-same scripts from an empty build (`signoff_9`) and two rebuilds of its
-touch-up steps failed on 7 and then 3 slew pins at ss, with every other
-check of the command passing (`runs/signoff_9.rst` to
-`runs/signoff_11.rst`). The project's own checks pass on the same
-database for scan, four-state simulation, macro pins, skew and insertion
-and the gated share, and miss on two targets: idle power (15.7% of full
-load against 15%) and the clock-trunk layer rule (106 of 365 trunk nets
-with met1 to met3 wire beyond pin access). So the specification's
-targets are not all met, and the design is not signed off as a whole.
+`signoff_12` (commit 68ef7bf) ended in `SIGNOFF PASS depth_cal: 29 passed`,
+with DRC, LVS, antenna, timing in both modes at every corner, slew,
+capacitance, clocks and IR clean (`runs/signoff_12.rst`). Its stages up
+to the ECO come from a build from an empty build folder (`signoff_9`), and
+make rebuilt the later steps of the final stage after the slew touch-up's
+fixes; it is not one run from an empty build folder. The project's own
+checks pass on the same database for scan, four-state simulation, macro
+pins, skew and insertion and the gated share, and miss on two targets:
+idle power (15.7% of full load against 15%) and the clock-trunk layer rule
+(108 of 365 trunk nets with met1 to met3 wire beyond pin access). So the
+specification's targets are not all met, and the design is not signed off
+as a whole. Release 1.1 is the earlier passing run `signoff_8`.
 
 ## Targets and results
 
-Figures come from run `signoff_8` (commit dacfbed) unless the row says
+Figures come from run `signoff_12` (commit 68ef7bf) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through
 them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.988 ns (both modes, three corners, extracted, 5% OCV) | `signoff_8` | met |
-| hold | 0 ns | +0.0037 ns at ff in mode shift (`scan_in[4]` to its chain's first register), +0.041 ns in mode func | `signoff_8` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_8` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_8` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,265 placed and routed (no taps or fill) | `signoff_8` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 46.6% routed | `place_d3`, `signoff_8` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2801.1 x 1867.4 um, 5,230,774 um2 | `signoff_8` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.531 / 3.167 ns at ss, 0.301 / 1.857 at tt, 0.223 / 1.310 at ff | `make check-clock-tree` in `signoff_8` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 126.17 ps worst, 0 of 5,291 pins over | `signoff_8` | met |
-| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst slew 0.631 ns at ss on an SRAM address pin, worst load 24.69 fF of 27.56 on an SRAM output), no unbuffered port | `signoff_8` | met |
-| antenna | clean | 0 nets | `signoff_8` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.277% (4.99 mV) | `signoff_8` | met |
-| idle power | 15% of full load | 15.7% (5.308 of 33.850 mW standard-cell power) | `make check-idle-power` in `signoff_8` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_8` | met |
-| manufacturability rules | zero violations | trunks 106 of 365 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_8` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 21 min, LVS 11 min) | `signoff_8` | met |
-| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_8` | met |
-| coverage | 90% lines and branches | 99.64% lines, 99.13% branches | `signoff_8`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_8`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.976 ns (both modes, three corners, extracted, 5% OCV) | `signoff_12` | met |
+| hold | 0 ns | +0.0054 ns at ff in mode shift (`scan_in[4]` to its chain's first register), +0.039 ns in mode func | `signoff_12` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_12` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_12` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,166 placed and routed (no taps or fill) | `signoff_12` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 46.6% routed | `place_d3`, `signoff_12` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2801.1 x 1867.4 um, 5,230,774 um2 | `signoff_12` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.531 / 3.171 ns at ss, 0.295 / 1.860 at tt, 0.216 / 1.310 at ff | `make check-clock-tree` in `signoff_12` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 128.46 ps worst, 0 of 5,291 pins over | `signoff_12` | met |
+| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst slew 0.633 ns at ss on an SRAM address pin, worst load 25.33 fF of 27.56 on an SRAM output), no unbuffered port | `signoff_12` | met |
+| antenna | clean | 0 nets | `signoff_12` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.277% (4.99 mV) | `signoff_12` | met |
+| idle power | 15% of full load | 15.7% (5.320 of 33.855 mW standard-cell power) | `make check-idle-power` in `signoff_12` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_12` | met |
+| manufacturability rules | zero violations | trunks 108 of 365 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_12` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 27 min, LVS 14 min) | `signoff_12` | met |
+| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_12` | met |
+| coverage | 90% lines and branches | 99.64% lines, 99.13% branches | `signoff_12`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_12`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_11.rst` hold the tool's lines and the causes;
+to `runs/signoff_12.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -84,7 +83,7 @@ Closed:
   with a fault on the ECO's own guides, two slew touch-ups on a new
   extraction, a buffer beside each macro input still over the antenna
   ratio, and the GDS.
-- Sign-off: `signoff_8` passed all 29 checks that apply (lock, design,
+- Sign-off: `signoff_8` and `signoff_12` passed all 29 checks that apply (lock, design,
   size, structure, bench, equiv, crossings, placement, antenna, coverage,
   grid, gatesim, parasitics, electrical, corners, slack, macros, power,
   clocks, constrained, sdc, exceptions, routing, mutants, ir, rtl, lvs, drc
@@ -96,10 +95,11 @@ Closed:
   after the ECO's route take the rest (`runs/eco_5.rst`,
   `runs/signoff_5.rst` to `runs/signoff_8.rst`). 269 pins over at ss in
   `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
-  `signoff_8`, but 7 and 3 again from an empty build (see Open).
+  `signoff_8`, 7 and 3 again from an empty build, 0 in `signoff_12`
+  once the touch-up found flop outputs by name.
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
-  `signoff_8`. The shift SDC's two waivers (the temperature reading register
+  `signoff_8` and +5.4 ps in `signoff_12`. The shift SDC's two waivers (the temperature reading register
   and the request synchronizer's first stage) were in force in every whole
   run, and each keeps its written reason.
 - The open reset net of `signoff_4`: nets that a pin-access retry takes the
@@ -119,8 +119,8 @@ Closed:
 
 Open:
 
-- Trunks below met4: 106 of 365 clock trunk nets in `signoff_8` (and
-  `signoff_3`; 92 of 358 at the route stage of `route_4`) have wire on met1
+- Trunks below met4: 108 of 365 clock trunk nets in `signoff_12` (106 in
+  `signoff_8` and `signoff_3`; 92 of 358 at the route stage of `route_4`) have wire on met1
   to met3 more than 5 um from a pin. The trunk pass leaves 66, where the
   windows of clock cells that stand close together let a trunk through, and
   the signal and ECO routes reroute trunks they find in violation with the
@@ -136,15 +136,14 @@ Open:
   `data-gating`) read 12.7% at the clock-tree stage against 17.0% without
   them, but the whole build's detailed route left 116 violations where the
   gates crowd the SRAM pin edges, so they are not on the main line.
-- No run from an empty build has passed. `signoff_8` reused the route
-  stage of `route_4` by content, and its final stage ran in three steps on
-  copies of the build. The same scripts from an empty build (`signoff_9`,
-  commit a6760c5, three hours to the end of sign-off) failed only on 7
-  slew pins at ss, and two rebuilds of the touch-up steps on that build
-  (`signoff_10`, `signoff_11`) on 3 pins of one flop output, which the
-  touch-up could not find by name (`runs/signoff_11.rst`). The lookup is
-  fixed in commit 68ef7bf, and its rebuild of the touch-up steps
-  (`signoff_12`) had not ended when this README was written.
+- No single run from an empty build folder has passed. The scripts of
+  `signoff_8` from an empty build (`signoff_9`, commit a6760c5, three hours
+  to the end of sign-off) failed only on 7 slew pins at ss, and two
+  rebuilds of the touch-up steps on that build (`signoff_10`, `signoff_11`)
+  on 3 pins of one flop output, which the touch-up could not find by name
+  (`runs/signoff_11.rst`). With the lookup fixed (commit 68ef7bf), the
+  rebuild `signoff_12` passes; an empty build of that commit has not been
+  run.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -152,8 +151,8 @@ Open:
 
 Known weaknesses:
 
-- The hold margin in shift mode at ff is 3.7 ps (`scan_in[4]` into its
-  chain's first register).
+- The hold margin in shift mode at ff is 5.4 ps in `signoff_12` (3.7 ps in
+  `signoff_8`; `scan_in[4]` into its chain's first register).
 - The antenna rounds' own global route can give a signal net a met5 guide
   over an SRAM, where met5 is closed to signals (a short through the
   coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
