@@ -272,3 +272,27 @@ proc set_padding {} {
 proc set_layers {} {
   set_routing_layers -signal met1-met4 -clock met4-met5
 }
+
+# PINS BY THE TIMER'S NAMES
+# The timer prints the bus bits of instance names without the database's
+# escapes, so a flop's output is found only under the escaped name. A pin
+# found under neither name stops the step: passing over it in silence left
+# a flop's output over the slew limit in signoff_11.
+proc timer_pin_term {pin} {
+  set block [ord::get_db_block]
+  set split [string last / $pin]
+  if {$split < 0} {
+    set term [$block findBTerm $pin]
+  } else {
+    set term [$block findITerm $pin]
+    if {$term eq "NULL"} {
+      set instance [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]
+      set term [$block findITerm $instance/[string range $pin [expr {$split + 1}] end]]
+    }
+  }
+  if {$term eq "NULL"} {
+    puts "ERROR no pin or port $pin in the database"
+    exit 1
+  }
+  return $term
+}

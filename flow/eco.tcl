@@ -202,8 +202,7 @@ for {set pass 1} {$pass <= 3} {incr pass} {
   set report [sta::redirect_string_end]
   set drivers [dict create]
   foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
-    set iterm [$block findITerm $pin]
-    if {$iterm eq "NULL" || [set net [$iterm getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
+    if {[set net [[timer_pin_term $pin] getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
       continue
     }
     foreach driver [$net getITerms] {

@@ -70,23 +70,7 @@ for {set pass 1} {$pass <= 4} {incr pass} {
   set_max_transition $slew_limit [current_design]
   set drivers [dict create]
   foreach {line pin} [regexp -all -line -inline {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+ \(VIOLATED\)$} $report] {
-    # The timer prints the bus bits of instance names without the
-    # database's escapes (signoff_11 kept a flop's output at 0.813 ns that no
-    # touch-up had found), and a pin found under neither name stops the step.
-    set split [string last / $pin]
-    if {$split < 0} {
-      set term [$block findBTerm $pin]
-    } else {
-      set term [$block findITerm $pin]
-      if {$term eq "NULL"} {
-        set instance [string map {[ \\[ ] \\]} [string range $pin 0 [expr {$split - 1}]]]
-        set term [$block findITerm $instance/[string range $pin [expr {$split + 1}] end]]
-      }
-    }
-    if {$term eq "NULL"} {
-      puts "ERROR touch-up: no pin or port $pin in the database"
-      exit 1
-    }
+    set term [timer_pin_term $pin]
     if {[set net [$term getNet]] eq "NULL" || [dict exists $clock_names [$net getName]]} {
       continue
     }
