@@ -145,7 +145,9 @@ shorts, mostly between the SRAM pin gates' middle clock nets
 (``clk_*_u_cg_addr1_u_cell_middle_net``) and the SRAM macros, where the
 same route without the data-driven gates ends clean after 32 iterations.
 The gates, their enable trees and their clock groups crowd the macro pin
-edges, where the SRAM pin flops are placed. The build was stopped there,
+edges, where the SRAM pin flops are placed. (That diagnosis was incomplete:
+those middle nets belong to the RTL's own gates of the port-1 address flops,
+see the next section.) The build was stopped there,
 no later build has the gates, so the branch is not on the main line and
 idle power stays open. A reading of the change against the statement of work,
 by a reader who had no part in it, found nine faults and a latent one in
@@ -155,3 +157,94 @@ concern the design, with their fixes (C2 to C8); the name-order grouping
 stated. The other two were the default thread count of the flow, which the
 branch lowered to seven to run beside ``signoff_9``, and the opening
 comments of the new files.
+
+Second attempt: 134 flops, and trunks kept off the macros
+---------------------------------------------------------
+
+The middle nets that shorted belong to the RTL's own gates of the SRAMs'
+port-1 address flops (``u_pins/u_cg_addr1``), present in every build. The
+2 kB macro has ``addr1[0]`` and ``addr1[1]`` on its north edge, ``addr1[2]``
+to ``addr1[6]`` on its east edge and ``addr1[7]`` and ``addr1[8]`` on its
+south edge, and the flops stand at their pins, so the gate's middle net
+has leaves on both sides of the macro. The trunk pass routed such nets on
+met4 straight over the macro, dropped between its straps into its met1 to
+met3, and left the shorts to the signal pass, which routes within the
+trunk's guides and could clear them only in some builds (``signoff_9`` to
+``signoff_13`` did, the branch's builds did not). Runs of the trunk pass
+alone, on the same global-route databases:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trunk pass
+     - violations left (against macros)
+     - trunks below met4 beyond pin access
+     - time
+   * - as on the main line, 200-flop list
+     - 818 (189)
+     - 150 of 505
+     - 737 s
+   * - met4 blocked over each macro by the keep-out cell, 200-flop list
+     - 933 (206)
+     - 137 of 505
+     - 757 s
+   * - as above, and the met4 and met5 guide box grown round each macro it
+       meets, 200-flop list
+     - 1,437 (391)
+     - 170 of 505
+     - 1,192 s
+   * - as on the main line, 134-flop list (build ``dg14`` below)
+     - 815 (235)
+     - 123 of 539
+     - 795 s
+   * - met4 guide with a hole over each macro, box grown round it, no
+       keep-out over macros, 134-flop list (commit eaeb342)
+     - 255 (4)
+     - 124 of 539
+     - 609 s
+
+A blocked area inside a guide is still entered: the router takes the short
+over a long detour within its 30 iterations. A guide that leaves the macro
+out on met4 keeps the trunk off it. The guide change is on the branch only.
+
+The list was cut to the 134 flops with an asynchronous reset outside the
+SRAM pin modules (commit 2af88b8), with the NOR and NAND enable tree. Two
+whole builds from an empty build folder at seven threads ran beside
+``signoff_13``:
+
+- ``dg14`` (commit 2af88b8): idle power at the clock-tree stage 15.0% of
+  full load on placement parasitics (4.947 of 32.926 mW; 17.0% without the
+  gates), worst setup slack +1.09 ns after the tree and +0.13 ns at global
+  route, no overflow. Its signal pass read 586 violations at the eighth
+  iteration (163 on the main line) after a trunk pass with 235 shorts
+  against the macros, and it was stopped.
+- ``dg15`` (commit eaeb342, the guide change): trunk pass 276 violations, 2
+  against macros, 131 of 539 trunks below met4. The signal pass came to 2
+  violations at its fifteenth iteration and ended there after 64: two
+  signal nets, ``u_coef_interp/issue_word[1]`` and a scan-enable leaf net,
+  each 478 um on met1 straight through the coefficient SRAM, where their
+  global route had crossed it.
+
+``dg15`` was stopped after its signal pass, since its final stage and
+sign-off would not have ended within the session. Own checks on its route
+stage's database (``build/route/detailed.odb``, before the antenna rounds
+and the ECO; the idle check extracts it itself):
+
+.. code-block:: text
+
+   idle power: PASS, idle 4.6570 mW is 14.2% of full load 32.8959 mW (at most 15%)
+   gating: PASS, 5018 of 5273 flops on clk behind a clock gate (95.2%, at least 90%)
+   trunks   clock trunk nets on met4 and met5 beyond pin access   540 nets ...   169
+   padding  one free site each side of cells with 5 or more signal pins   ...   3
+
+Idle power is met there with 0.8 points in hand; the routed figure of the
+main line fell 0.3 points from its route stage to its final database
+(16.0% at the route stage of ``route_4``, 15.7% in ``signoff_8``). The three
+padding faults are the global route's diodes, which the first antenna round
+legalizes. The trunk rule is worse than on the main line (169 of 540
+against 108 of 365 at the end of ``signoff_12``): the gates add about
+180 trunk nets (539 against 357 in the trunk pass of ``signoff_13``). What is left before the branch can join the main line: the two
+signal nets through the coefficient SRAM (the final stage's route of
+faulty nets on new guides is meant for such nets, and no run has shown
+that it clears them here), and one whole run from an empty build folder to
+sign-off.

@@ -47,3 +47,5 @@ signoff_9,a6760c5,3,whole sign-off from an empty build (FAIL: electrical only; 7
 signoff_10,0a1163c,3,whole sign-off on signoff_9's build with the touch-ups rebuilt (FAIL: electrical only; 3 slew pins at ss; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_10.rst
 signoff_11,fd2fc19,3,whole sign-off on signoff_10's build with the touch-up step rebuilt (FAIL: electrical only; the same 3 slew pins; 28 passed),,46.6,0.98,,0.005,0,0,5230774,signoff_11.rst
 signoff_12,68ef7bf,3,whole sign-off on signoff_11's build with both touch-up steps rebuilt (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.98,,0.005,0,0,5230774,signoff_12.rst
+gating_dg14,2af88b8,3,route (branch data-gating: 134 flops with the NOR/NAND enable tree; idle 15.0% at the tree stage; signal pass at 586 violations after 8 iterations; stopped),,,0.13,,0.04,0,586,,idle_power.rst
+gating_dg15,eaeb342,3,route (branch data-gating: 134 flops; trunks' met4 guides round the macros; signal pass ended with 2 shorts through the coefficient SRAM; idle 14.2% extracted on the route stage; stopped for time),,,0.13,,0.04,0,2,,idle_power.rst
