@@ -49,3 +49,4 @@ signoff_11,fd2fc19,3,whole sign-off on signoff_10's build with the touch-up step
 signoff_12,68ef7bf,3,whole sign-off on signoff_11's build with both touch-up steps rebuilt (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.98,,0.005,0,0,5230774,signoff_12.rst
 gating_dg14,2af88b8,3,route (branch data-gating: 134 flops with the NOR/NAND enable tree; idle 15.0% at the tree stage; signal pass at 586 violations after 8 iterations; stopped),,,0.13,,0.04,0,586,,idle_power.rst
 gating_dg15,eaeb342,3,route (branch data-gating: 134 flops; trunks' met4 guides round the macros; signal pass ended with 2 shorts through the coefficient SRAM; idle 14.2% extracted on the route stage; stopped for time),,,0.13,,0.04,0,2,,idle_power.rst
+signoff_13,264e2b5,3,whole sign-off from an empty build (FAIL: routing/drc/lvs from one short through the coefficient SRAM; 26 passed),,,0.97,,0.001,0,1,5230774,signoff_13.rst

@@ -26,7 +26,10 @@ pins, skew and insertion and the gated share, and miss on two targets:
 idle power (15.7% of full load against 15%) and the clock-trunk layer rule
 (108 of 365 trunk nets with met1 to met3 wire beyond pin access). So the
 specification's targets are not all met, and the design is not signed off
-as a whole. Release 1.1 is the earlier passing run `signoff_8`.
+as a whole. Release 1.1 is the earlier passing run `signoff_8`. The one
+run from an empty build folder on later scripts, `signoff_13` (commit
+264e2b5), failed on a single wire through the coefficient SRAM
+(`runs/signoff_13.rst`).
 
 ## Targets and results
 
@@ -57,7 +60,7 @@ them and the power and IR figures are estimates.
 | mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_12`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_12.rst` hold the tool's lines and the causes;
+to `runs/signoff_13.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -65,7 +68,8 @@ to `runs/signoff_12.rst` hold the tool's lines and the causes;
 The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
 a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 4923842) printed
+CI (`.ci/run` on a fresh clone with an empty HOME, commit ccd48d5; the
+commits after it change only records and this file) printed
 `ci: 6 passed, 0 failed` in 14 minutes, with sign-off's coverage and
 mutants checks among its steps.
 
@@ -135,15 +139,26 @@ Open:
   those registers (enable = OR of D xor Q, added at the floorplan, branch
   `data-gating`) read 12.7% at the clock-tree stage against 17.0% without
   them, but the whole build's detailed route left 116 violations where the
-  gates crowd the SRAM pin edges, so they are not on the main line.
+  gates crowd the SRAM pin edges. A second attempt on the branch gates 134
+  flops with an asynchronous reset (12 gates) and keeps the trunks' met4
+  guides off the macros: its route stage (build `dg15`, commit eaeb342)
+  reads 14.2% extracted, with two signal nets left shorted through the
+  coefficient SRAM, and it was stopped before its final stage for time.
+  No whole run has judged it, so it is not on the main line.
 - No single run from an empty build folder has passed. The scripts of
   `signoff_8` from an empty build (`signoff_9`, commit a6760c5, three hours
   to the end of sign-off) failed only on 7 slew pins at ss, and two
   rebuilds of the touch-up steps on that build (`signoff_10`, `signoff_11`)
   on 3 pins of one flop output, which the touch-up could not find by name
   (`runs/signoff_11.rst`). With the lookup fixed (commit 68ef7bf), the
-  rebuild `signoff_12` passes; an empty build of that commit has not been
-  run.
+  rebuild `signoff_12` passes. The empty build of commit 264e2b5
+  (`signoff_13`, 4 h 14 min to the GDS) failed on routing, DRC and LVS,
+  all from one wire: the first slew touch-up buffered the flop driving
+  `u_coef_interp/issue_word[1]`, the incremental global route of the new
+  net crossed the coefficient SRAM, and the detailed router left it 478 um
+  on met1 through the macro. Every other check of the command passed; the
+  own checks missed idle power and the trunk rule as before
+  (`runs/signoff_13.rst`).
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -151,8 +166,13 @@ Open:
 
 Known weaknesses:
 
-- The hold margin in shift mode at ff is 5.4 ps in `signoff_12` (3.7 ps in
-  `signoff_8`; `scan_in[4]` into its chain's first register).
+- The hold margin in shift mode at ff is 5.4 ps in `signoff_12` and 0.95 ps
+  in `signoff_13` (3.7 ps in `signoff_8`; `scan_in[4]` into its chain's
+  first register).
+- A net that the final stage routes again (a touch-up's buffer) gets its
+  guides from an incremental global route, which can cross an SRAM; the
+  detailed router then leaves a short through the macro, and no step of
+  the final stage stops on a short against a macro (`signoff_13`).
 - The antenna rounds' own global route can give a signal net a met5 guide
   over an SRAM, where met5 is closed to signals (a short through the
   coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
@@ -162,14 +182,9 @@ Known weaknesses:
   ECO's route and after each touch-up's antenna rounds), but not after the
   rounds of the third touch-up; a net that those rounds lengthen past
   0.75 ns at ss is seen only by sign-off.
-- The ECO's slew-margin pass looks pins up by the timer's names, which lack
-  the database's escapes for bus bits, so it passes over every flop output
-  in silence, as the touch-up did until commit 68ef7bf. It is left as it is
-  because a change there rebuilds the whole final stage; the touch-ups now
-  take those pins.
 - The ECO and the slew touch-up share about ten lines (the search for a
-  stronger cell of the same function), left in both since a change to the
-  ECO rebuilds the whole final stage.
+  stronger cell of the same function); the pin lookup by the timer's names
+  is one procedure for both since commit 264e2b5.
 - The global-route stage places antenna diodes without legalizing them with
   padding; the route stage relies on its first antenna round to do it
   (three such faults after the signal pass of `route_4`, none after the
