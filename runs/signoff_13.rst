@@ -42,17 +42,22 @@ buffered the net's driver, the flop ``issue_word[1]`` (sdfrtp_4, no larger
 size), which the touch-up could not find before 68ef7bf and which
 ``signoff_12`` did not buffer. The buffer takes the whole wire, and its
 new net was routed by the touch-up's route of open nets on the guides of
-an incremental global route. That global route crossed the macro, and the
-detailed router, held to the guides, ended with the one short after 64
-iterations (``faults_open_drc.rpt``); each later route of the final stage
-kept it. The same net shorted through the same macro at the end of the
+the touch-up's global route. Those guides cross the macro on met5 (x 2270
+to 2767 um, y 814 to 821 um, between the buffer west of the macro and the
+port-1 address flop ``addr1[1]`` east of it), although that global route
+is given met1 to met4 for signals; met5 is closed to signals in every
+detailed route, so the router, held to the guides, ended with the one short
+on met1 after 64 iterations (``faults_open_drc.rpt``), and each later route
+of the final stage kept it. A trial on a copy of this run's ECO database,
+with the touch-up's global route given no met5 capacity at all (layer
+adjustment 1.0), wrote the same met5 guide for the net, so the guide does
+not come from met5's capacity there; where it comes from was not found. The same net shorted through the same macro at the end of the
 signal pass of the branch build ``dg15`` (``runs/idle_power.rst``), so the
 global route of this net across the coefficient SRAM is not a one-off.
 Nothing in the final stage stops a net with a short against a macro.
 
-Not fixed in this session: a rerouted net needs a global route that keeps
-off the macros (their met1 to met4 blocked for the incremental global
-route), and the final stage should fail on a short against a macro.
+Not fixed: a net routed again after the route stage needs guides without
+met5, and the final stage should fail on a short against a macro.
 
 Figures
 -------

@@ -154,9 +154,9 @@ Open:
   rebuild `signoff_12` passes. The empty build of commit 264e2b5
   (`signoff_13`, 4 h 14 min to the GDS) failed on routing, DRC and LVS,
   all from one wire: the first slew touch-up buffered the flop driving
-  `u_coef_interp/issue_word[1]`, the incremental global route of the new
-  net crossed the coefficient SRAM, and the detailed router left it 478 um
-  on met1 through the macro. Every other check of the command passed; the
+  `u_coef_interp/issue_word[1]`, the touch-up's global route gave the new
+  net a met5 guide across the coefficient SRAM, and the detailed router,
+  with met5 closed to signals, left it 478 um on met1 through the macro. Every other check of the command passed; the
   own checks missed idle power and the trunk rule as before
   (`runs/signoff_13.rst`).
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
@@ -169,10 +169,12 @@ Known weaknesses:
 - The hold margin in shift mode at ff is 5.4 ps in `signoff_12` and 0.95 ps
   in `signoff_13` (3.7 ps in `signoff_8`; `scan_in[4]` into its chain's
   first register).
-- A net that the final stage routes again (a touch-up's buffer) gets its
-  guides from an incremental global route, which can cross an SRAM; the
-  detailed router then leaves a short through the macro, and no step of
-  the final stage stops on a short against a macro (`signoff_13`).
+- A net that the final stage routes again (a touch-up's buffer) can get a
+  met5 guide across an SRAM from the touch-up's global route, although
+  that route gives signals met1 to met4 and met5 no capacity did not
+  change it; met5 is closed to signals, so the detailed router leaves a
+  short through the macro, and no step of the final stage stops on a short
+  against a macro (`signoff_13`).
 - The antenna rounds' own global route can give a signal net a met5 guide
   over an SRAM, where met5 is closed to signals (a short through the
   coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
