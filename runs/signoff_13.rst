@@ -51,7 +51,12 @@ on met1 after 64 iterations (``faults_open_drc.rpt``), and each later route
 of the final stage kept it. A trial on a copy of this run's ECO database,
 with the touch-up's global route given no met5 capacity at all (layer
 adjustment 1.0), wrote the same met5 guide for the net, so the guide does
-not come from met5's capacity there; where it comes from was not found. The same net shorted through the same macro at the end of the
+not come from met5's capacity there; where it comes from was not found.
+The ECO's global route had given the same net, before the buffer, guides
+round the macro's north edge on met1 to met3 (y 931 to 938 um). The
+touch-up's global route routes only the nets without wire, among the
+routed ones, so the way round may have been full by then; its log shows no
+output of the global router to tell. The same net shorted through the same macro at the end of the
 signal pass of the branch build ``dg15`` (``runs/idle_power.rst``), so the
 global route of this net across the coefficient SRAM is not a one-off.
 Nothing in the final stage stops a net with a short against a macro.
