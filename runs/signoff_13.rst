@@ -106,6 +106,8 @@ Figures
 
 Scan shift (8 chains, 5,290 flops), four-state simulation, macro pins,
 clock tree and gating passed; idle power and compliance (trunks) failed.
-The hold margin in shift mode at ff fell to under 1 ps on the same path.
+``make views`` was stopped before it ended, so ``check-views`` did not
+run for this build. The hold margin in shift mode at ff fell to under 1 ps
+on the same path.
 The ``--record`` figures were written into the run's own checkout and not
 taken into ``runs/signoff.csv``, which keeps those of ``signoff_12``.
