@@ -79,15 +79,19 @@ module coef_interp #(
 
   // READ ISSUE
   // Bin b is read on port 0 and bin b+1 on port 1, word by word, frequency 0
-  // first. A frequency's reads wait for its drain, and its results are then
-  // written as they return.
+  // first. A frequency's reads wait for its drain, and for a swap that stage 1
+  // holds decided, since the idle bank then carries the set about to be used.
+  // Results are written as they return.
   logic       running;
   logic       issue_freq;
   logic [1:0] issue_word;
   logic       issue;
   logic [1:0] drained;
+  logic       s1_swap;
+  logic       swap_waiting;
 
-  assign issue = running & ~cancel & drained[issue_freq];
+  assign swap_waiting = s1_swap & (s1_freq == issue_freq);
+  assign issue        = running & ~cancel & drained[issue_freq] & ~swap_waiting;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -283,15 +287,30 @@ module coef_interp #(
   assign write_last = rows_valid & (write_word == LAST_WORD);
 
   // BANK CONTROL
+  // A start of subframe decides its swap in its first cycle in stage 1, from
+  // the state left by the edge that accepted it, and keeps that decision while
+  // the output stalls. A set that completes or is cancelled during the stall
+  // therefore never changes the bank that the pixel was tagged with.
   logic [1:0]         sel;           // bank in use, per frequency
   logic [1:0]         ready;         // the other bank holds a complete new set
   logic [3:0]         loaded;        // per {frequency, bank}
-  logic               s1_swap;
   logic [1:0]         swap;
+  logic               s1_held;       // stage 1 has stalled since its pixel arrived
+  logic               s1_swap_held;
 
-  assign s1_swap   = s1_valid & s1_sof & ready[s1_freq];
+  assign s1_swap   = s1_held ? s1_swap_held : s1_valid & s1_sof & ready[s1_freq];
   assign s1_tag    = sel[s1_freq] ^ s1_swap;
   assign s1_loaded = loaded[{s1_freq, s1_tag}];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      s1_held      <= 1'b0;
+      s1_swap_held <= 1'b0;
+    end else begin
+      s1_held      <= s1_valid & ~advance;
+      s1_swap_held <= s1_swap;
+    end
+  end
 
   for (genvar f = 0; f < 2; f++) begin : g_freq_control
     logic               selected;

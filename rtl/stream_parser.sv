@@ -156,7 +156,8 @@ module stream_parser (
   // INPUT READY
   // A pixel with TLAST that opens its own line, or whose next line start is
   // not yet held by every decoder, holds the input low until it is. A start of
-  // subframe never waits, because rows 0 and 1 are resident.
+  // subframe adds no wait, because rows 0 and 1 are resident, but it waits
+  // like any beat while the input is held low after a very short line.
   logic line_wait;
   logic line_block;
 
