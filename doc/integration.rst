@@ -279,8 +279,7 @@ edges late and the handshake synchronizers must clear on both sides.
 ``s_axis_tready``, ``m_axis_tvalid`` and ``temp_ack`` are low while ``rst_n``
 is low, and ``temp_ack`` also while ``rst_temp_n`` is low. After ``rst_n``
 rises, ``s_axis_tready`` stays low until the grid decoders have loaded their
-resident words. A write in progress when ``rst_n`` falls is made whole or not
-at all. The outcome of every reset case is given in the
+resident words. The outcome of every reset case is given in the
 *depth_cal specification*, section Resets.
 
 Loading the tables before the first frame
@@ -299,11 +298,12 @@ this order:
 4. Write the coefficients (target 7) last, as a packet that ends with a beat
    with ``s_axis_tlast`` high. At degree 3 words 0 and 1 of each bin are
    read.
-5. Let the temperature sensor complete one handshake. The interpolation
-   starts at the later of that acknowledge and the packet's last beat.
+5. Let the temperature sensor complete one handshake.
 6. Send the first start of subframe of each frequency at least 64 cycles
-   after that start, with no configuration beat in between and
-   ``m_axis_tready`` high. That subframe then uses the new coefficients.
+   after the later of the rise of ``temp_ack`` and the packet's last beat,
+   with no configuration beat in between and ``m_axis_tready`` high. That
+   subframe then uses the new coefficients (*depth_cal specification*,
+   section Coefficient sets).
 
 A subframe that starts sooner keeps the set in use, which after reset is
 zero, so its pixels carry the uncorrected bit (``m_axis_tdata[29]``). Pixels

@@ -49,8 +49,8 @@ Ports
      - 64
      - W
      - ``clk``
-     - pixel: sample ``k`` in bits ``16k+11`` to ``16k``, ``k`` = 0 to 3;
-       configuration beat: see below
+     - pixel: sample ``k`` in bits ``16k+11`` to ``16k``, ``k`` = 0 to 3, and
+       bits ``16k+15`` to ``16k+12`` are ignored; configuration beat: see below
    * - ``s_axis_tuser``
      - in
      - 3
@@ -199,15 +199,17 @@ Output beat
 last of a line, as they came in. The output carries exactly one beat for each
 pixel accepted after the first start of subframe, in order. The latency from
 the input handshake to ``m_axis_tvalid`` is ``16 + 2 POLY_DEGREE`` cycles
-without back-pressure. With ``m_axis_tready`` held high the output accepts one
-pixel per clock without a bubble.
+for every pixel accepted while ``m_axis_tready`` has stayed high since the
+pipeline last held no pixel. With ``m_axis_tready`` held high the output
+accepts one pixel per clock without a bubble.
 
 Configuration beats
 -------------------
 
 A beat with ``s_axis_tuser[2] = 1`` writes one 32-bit word. A packet is a run
-of configuration beats whose last one has ``s_axis_tlast = 1``. Bits of
-``s_axis_tuser`` other than [2] are ignored in a configuration beat.
+of configuration beats, with no pixel between them, whose last one has
+``s_axis_tlast = 1``. Bits of ``s_axis_tuser`` other than [2] are ignored in
+a configuration beat.
 
 .. list-table::
    :header-rows: 1
@@ -243,9 +245,10 @@ of configuration beats whose last one has ``s_axis_tlast = 1``. Bits of
      - as above
    * - 7
      - wiggling coefficients
-     - 0 to 255, ``{frequency, bin[4:0], word[1:0]}``
+     - 0 to 255 (address bit 8 is ignored), ``{frequency, bin[4:0],
+       word[1:0]}``
    * - 8 to 15
-     - none, the beat is dropped
+     - none, the beat is dropped; its TLAST still ends a packet
      -
 
 Register map
@@ -283,8 +286,11 @@ Temperature handshake
 
 Four-phase, on ``clk_temp``. The sensor raises ``temp_req`` with ``temp_data``
 only while ``temp_ack`` is low and holds both until ``temp_ack`` is high. It
-then drops ``temp_req``, and ``temp_ack`` falls after it. ``temp_ack`` rises
-within about four ``clk_temp`` cycles of the request, and falls about as fast.
+then drops ``temp_req``, and ``temp_ack`` falls after it. ``temp_ack`` rises at
+the second rising ``clk_temp`` edge after the one that first samples
+``temp_req`` high, and falls at the second after the one that first samples it
+low. In the two ``clk_temp`` edges after either reset is released,
+``temp_req`` is not sampled.
 ``temp_ack`` is low while either reset is asserted, so no reading is
 acknowledged that the core did not take.
 
@@ -304,8 +310,9 @@ Where requests meet
      - The returning read data is replaced by the written word.
    * - configuration write to row ``gy`` or ``gy1`` of the running line's
        frequency, inside a line
-     - That line's points of the row are unspecified from the write on; the
-       next line is correct. Grid rows are rewritten between lines.
+     - That line's points of the row are unspecified from the first pixel
+       accepted after the write. The next line is correct. Grid rows are
+       rewritten between lines.
    * - write on port 0 and read on port 1 of one address in one cycle
      - Never presented: the port-1 read waits one cycle, then returns the new
        word.
@@ -328,8 +335,9 @@ Where requests meet
    * - input beats while the walkers load line-start words
      - ``s_axis_tready`` is low; the source holds the beat until it rises.
    * - start of subframe in any cycle, also inside a line
-     - Accepted without a wait; the resident words give its first rows. Reads
-       in flight for the line it cuts off are discarded.
+     - Accepted without a wait, except while ``s_axis_tready`` is low after a
+       very short line. The resident words give its first rows. Reads in
+       flight for the line it cuts off are discarded.
    * - back-pressure on ``m_axis_tready`` in any cycle
      - The pipeline stops on the registered advance, the skid buffer takes the
        beats already in flight, and no beat is lost or repeated. Grid reads in

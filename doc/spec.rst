@@ -247,11 +247,12 @@ enters it.
 
 Latency is counted in rising edges of ``clk`` from the edge at which the input
 handshake completes to the first edge at which ``m_axis_tvalid`` is sampled high
-for that pixel, with no back-pressure: ``16 + 2 D``, so 22 at degree 3, 26 at
-degree 5 and 28 at degree 6. The downstream filter takes line timing from the
-sensor's line sync at a fixed offset, so the latency is a constant of the
-build and never above 28. Throughput is one pixel per clock over lines and
-subframes, with no bubble between them.
+for that pixel. For every pixel accepted while ``m_axis_tready`` has stayed
+high since the pipeline last held no pixel, it is ``16 + 2 D``, so 22 at
+degree 3, 26 at degree 5 and 28 at degree 6. The downstream filter takes line
+timing from the sensor's line sync at a fixed offset, so the latency is a
+constant of the build and never above 28. Throughput is one pixel per clock
+over lines and subframes, with no bubble between them.
 
 Every multiplier is written out as ``mult_carry_save``: partial products and a
 compression tree, registered as a sum and carry pair. The next stage folds in
@@ -406,9 +407,9 @@ Grid memory layout
 One 512x32 macro holds one map of one frequency. Grid row ``j`` is 44 bytes in
 11 words at addresses ``11 j`` to ``11 j + 10``; 341 words are used. Byte ``k``
 of the row is word ``k >> 2``, bits ``8 (k & 3) + 7`` down to ``8 (k & 3)``.
-Bytes 0 and 1 hold the 16-bit anchor (point 0), byte ``i + 1`` holds delta
-``i`` (signed 8-bit, point ``i`` minus point ``i - 1``) for ``i = 1 .. 40``, and
-bytes 42 and 43 are unused.
+Bytes 0 (low) and 1 (high) hold the 16-bit anchor (point 0), byte ``i + 1``
+holds delta ``i`` (signed 8-bit, point ``i`` minus point ``i - 1``) for
+``i = 1 .. 40``, and bytes 42 and 43 are unused.
 
 .. list-table::
    :header-rows: 1
@@ -433,14 +434,14 @@ line runs, each walker also fetches word 0 of its row for the next line, so the
 next line starts without a bubble.
 
 Word 0 of rows 0 and 1 of both frequencies stays resident in each decoder, so a
-start of subframe, early or not, of either frequency is accepted at once and
-its first pixels use the right rows.
+start of subframe, early or not, of either frequency adds no wait and its
+first pixels use the right rows.
 
 ``s_axis_tready`` stays low after reset until the resident words are loaded.
 When a pixel with TLAST is accepted and the next line's word 0 is not yet held
-(after a very short line), ``s_axis_tready`` is low in the next cycle and stays
-low until it is. The decision uses the accepted TLAST itself, not a registered
-copy.
+(after a line of ``n`` < 8 pixels, for up to ``8 - n`` cycles),
+``s_axis_tready`` is low in the next cycle and stays low until it is. The
+decision uses the accepted TLAST itself, not a registered copy.
 
 Configuration writes and held words
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -457,9 +458,9 @@ A row is a running sum, so a write to a row that the current line is reading
 cannot land at once without mixing old and new deltas in one point. Grid rows
 are therefore rewritten between lines: a write to row ``gy`` or ``gy1`` of the
 current subframe's frequency, made while a line of that subframe runs, leaves
-that line's points unspecified from the write on. Writes to any other row, and
-to the other frequency's grids, land at once. Each line sees the memory as it is
-at its first pixel.
+that line's points unspecified from the first pixel accepted after the write.
+Writes to any other row, and to the other frequency's grids, land at once.
+Each line sees the memory as it is at its first pixel.
 
 Coefficient memory layout
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -491,11 +492,13 @@ from that bank in every Horner stage. The other bank takes the next set.
   active set is kept.
 
 An interpolation never completes sooner than 6 cycles after its start (the
-acknowledge of a reading, or the packet's last beat). It completes within 64
-cycles when no configuration write is accepted in that time and the pipeline
-advances at least ``2 D + 14`` times after the last swap of each frequency, so
-a reading acknowledged 64 cycles before a start of subframe is in use for that
-subframe.
+``clk`` edge at which the core takes a reading, which comes before ``temp_ack``
+rises, or the packet's last beat). When no configuration write is accepted, it
+completes within ``2 (D >> 1) + 8`` cycles of the later of its start and the
+pipeline's ``(2 D + 14)``\ th advance after the last swap of each frequency.
+The pipeline advances at every edge at which ``m_axis_tready`` is high and was
+high at the two edges before. So with ``m_axis_tready`` high, a reading taken
+64 cycles before a start of subframe is in use for that subframe.
 
 Both banks reset to zero and are marked not loaded, so until the first set is
 ready the phase passes uncorrected and confidence bit 3 shows it.
@@ -535,7 +538,8 @@ Clocking, reset and test
      - everything but the capture side of ``temp_if``
    * - ``clk_temp``
      - 100 ns (10 MHz), asynchronous to ``clk``
-     - ``temp_if`` capture side, ``temp_ack``
+     - ``temp_if`` capture side, ``temp_ack``. The clock may stop while
+       ``temp_req`` and ``temp_ack`` are low, and the ``clk`` domain runs on.
    * - both, mode ``shift``
      - 40 ns (25 MHz)
      - scan shift
@@ -566,8 +570,8 @@ Resets
      - ``s_axis_tready``, ``m_axis_tvalid`` and ``temp_ack`` go low at once.
        The pipeline and all control state of the ``clk`` domain are reset.
        The logic that feeds macro pins sees the reset two ``clk`` edges later,
-       at an edge, and deselects the macros first, so a write in progress
-       completes whole or is not made.
+       at an edge, and deselects the macros first, so every configuration
+       beat accepted before ``rst_n`` falls is written whole.
    * - ``rst_n`` low
      - The control register returns to its reset value, both coefficient banks
        of each frequency to zero (not loaded), and the latest temperature
@@ -576,8 +580,9 @@ Resets
        contents are kept.
    * - ``rst_n`` rises
      - Released through ``reset_sync`` after two ``clk`` edges. The decoders
-       load their resident words, then ``s_axis_tready`` rises. The first
-       pixel that counts is a start of subframe.
+       load their resident words, then ``s_axis_tready`` rises, at the 11th
+       rising ``clk`` edge after ``rst_n`` rises. The first pixel that counts
+       is a start of subframe.
    * - ``rst_temp_n`` alone
      - Resets the ``clk_temp`` side of ``temp_if`` only. ``temp_ack`` falls and
        a transfer in flight is abandoned. If ``temp_req`` is still high after
