@@ -381,6 +381,11 @@ proc check_trunks_routed {trunks} {
 # met5 spacing so that they keep clear of the blockage, and the bands stay
 # blocked as well.
 proc route_signals {trunks route_args} {
+  set report [lindex $route_args [expr {[lsearch -exact $route_args -output_drc] + 1}]]
+  if {[lsearch -exact $route_args -output_drc] < 0} {
+    error "a signal route needs a DRC report to check for shorts against the macros"
+  }
+  route_off_macros $trunks
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set margin [expr {round(1.8 * $dbu)}]
@@ -426,6 +431,139 @@ proc route_signals {trunks route_args} {
   set_routing_layers -signal met1-met5 -clock met1-met5
   detailed_route {*}$route_args
   keepout_destroy $keepout
+  check_macro_shorts $report
+}
+
+# GUIDES OFF THE MACROS
+# A global route can send a signal straight across an SRAM on met5 when its
+# pins face two sides of the macro: net3470 after an antenna repair in
+# eco_5, issue_word[1] after the slew touch-up in signoff_13 and at the
+# global-route stage of dg15. Met5 is kept to the trunks, so the router
+# then leaves a short through the macro. Before each signal route, the nets
+# with a guide over a macro's interior are routed again alone, with every
+# layer blocked there. The interior leaves two gcells at the edge for pin
+# access.
+proc macro_interiors {} {
+  set margin [expr {2 * 6900}]
+  set interiors {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend interiors [list [expr {[$box xMin] + $margin}] [expr {[$box yMin] + $margin}] \
+        [expr {[$box xMax] - $margin}] [expr {[$box yMax] - $margin}]]
+    }
+  }
+  return $interiors
+}
+
+proc crossing_nets {trunks interiors} {
+  set trunk_names [dict create]
+  foreach net $trunks {
+    dict set trunk_names [$net getName] 1
+  }
+  set crossing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [dict exists $trunk_names [$net getName]]} {
+      continue
+    }
+    set over 0
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      foreach interior $interiors {
+        lassign $interior x0 y0 x1 y1
+        if {[$box xMin] < $x1 && [$box xMax] > $x0 && [$box yMin] < $y1 && [$box yMax] > $y0} {
+          set over 1
+          break
+        }
+      }
+      if {$over} {
+        break
+      }
+    }
+    if {$over} {
+      lappend crossing $net
+    }
+  }
+  return $crossing
+}
+
+proc route_off_macros {trunks} {
+  set block [ord::get_db_block]
+  set interiors [macro_interiors]
+  set crossing [crossing_nets $trunks $interiors]
+  puts "guides over a macro: [llength $crossing] nets"
+  if {![llength $crossing]} {
+    return
+  }
+  set crossing_names [dict create]
+  foreach net $crossing {
+    dict set crossing_names [$net getName] 1
+    $net clearGuides
+  }
+  set others {}
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [$net getSigType] ni {POWER GROUND} \
+        && ![dict exists $crossing_names [$net getName]]} {
+      lappend others $net
+    }
+  }
+  set parked [park_nets $others]
+  set blockages {}
+  foreach name {met1 met2 met3 met4 met5} {
+    set layer [[ord::get_db_tech] findLayer $name]
+    foreach interior $interiors {
+      lappend blockages [odb::dbObstruction_create $block $layer {*}$interior]
+    }
+  }
+  set_layers
+  set_global_routing_layer_adjustment met1 0.45
+  set_global_routing_layer_adjustment met2 0.35
+  foreach layer {met3 met4 met5} {
+    set_global_routing_layer_adjustment $layer 0.1
+  }
+  global_route -congestion_iterations 30
+  foreach blockage $blockages {
+    odb::dbObstruction_destroy $blockage
+  }
+  unpark_nets $parked
+  set left [crossing_nets $trunks $interiors]
+  if {[llength $left]} {
+    error "[llength $left] nets keep a guide over a macro, [[lindex $left 0] getName] among them"
+  }
+  puts "guides over a macro: [llength $crossing] nets routed again round the macros"
+}
+
+# A short against a macro stays through every later route (signoff_13), so
+# the route that leaves one stops the flow.
+proc check_macro_shorts {report} {
+  if {![file exists $report]} {
+    error "no DRC report $report from the signal route"
+  }
+  set macros [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      dict set macros [$inst getName] 1
+    }
+  }
+  set channel [open $report r]
+  set text [read $channel]
+  close $channel
+  set shorts 0
+  foreach violation [lrange [split [string map [list "violation type:" \x01] $text] \x01] 1 end] {
+    if {![string match "*Short*" [lindex [split $violation \n] 0]]} {
+      continue
+    }
+    foreach {match name} [regexp -all -inline {inst:(\S+)} $violation] {
+      if {[dict exists $macros $name]} {
+        puts "short against macro $name: [string trim [lindex [split $violation \n] 1]]"
+        incr shorts
+        break
+      }
+    }
+  }
+  if {$shorts} {
+    error "$shorts shorts against a macro in $report"
+  }
 }
 
 # TREE CELLS
