@@ -15,6 +15,7 @@ module depth_cal_tb;
   localparam logic [3:0] OP_RESET_ARM  = 4'd7;
   localparam logic [3:0] OP_RESET_JOIN = 4'd8;
   localparam logic [3:0] OP_MARK       = 4'd9;
+  localparam logic [3:0] OP_AT         = 4'd10;
   localparam logic [3:0] OP_HEADER     = 4'd11;
 
   localparam logic [3:0] EXPECT_BEAT    = 4'd0;
@@ -27,6 +28,9 @@ module depth_cal_tb;
   localparam int MARK_BEGIN       = 1;
   localparam int MARK_END         = 2;
   localparam int MARK_IDLE_WINDOW = 3;
+
+  localparam int AT_STALL      = 1;
+  localparam int AT_TEMP_START = 2;
 
   localparam int PROMPT_CYCLES   = 5;
   localparam int LATENCY_BOUND   = 28;
@@ -142,6 +146,8 @@ module depth_cal_tb;
   int          ready_length    = 1;
   int          ready_index     = 0;
   int unsigned stall_until     = 0;
+  int unsigned timed_from      = 0;   // edges of a stall timed from a handshake
+  int unsigned timed_until     = 0;
   bit          force_ready     = 1'b0;
 
   bit          checking      = 1'b0;
@@ -171,6 +177,8 @@ module depth_cal_tb;
       ready_index = ready_index + 1 >= ready_length ? 0 : ready_index + 1;
     end
     if (cycle < stall_until)
+      ready = 1'b0;
+    if (cycle + 1 >= timed_from && cycle + 1 < timed_until)
       ready = 1'b0;
     if (force_ready)
       ready = 1'b1;
@@ -365,6 +373,59 @@ module depth_cal_tb;
     join_none
   endtask
 
+  // TIMED ACTIONS
+  // An action waits for the next input handshake and starts a given number of
+  // cycles after it, so a stall timed from one beat can begin before the
+  // handshake of a later one.
+  logic [79:0] timed_items [$];
+  int          timed_open     = 0;      // timed readings not yet requested
+  bit          timed_unplaced = 1'b0;   // stall not yet seen at a start of subframe
+  int          timed_offsets [int];
+  int          timed_held_off = 0;
+
+  task automatic start_timed(input int unsigned handshake);
+    while (timed_items.size() != 0) begin
+      logic [79:0] entry;
+      entry = timed_items.pop_front();
+      case (int'(entry[75:72]))
+        AT_STALL: begin
+          timed_from     = handshake + entry[63:32];
+          timed_until    = timed_from + entry[31:0];
+          timed_unplaced = 1'b1;
+        end
+        AT_TEMP_START: begin
+          timed_open++;
+          fork
+            automatic int unsigned delay = entry[63:32];
+            automatic logic [11:0] value = entry[11:0];
+            begin
+              repeat (delay) @(negedge clk);
+              temp_start(value);
+              timed_open--;
+            end
+          join_none
+        end
+        default:
+          fail("case_data", $sformatf("unknown timed action %020x", entry));
+      endcase
+    end
+  endtask
+
+  // Where each timed stall began, counted from the handshake of the start of
+  // subframe that follows its own beat
+  task automatic place_stall(input int unsigned handshake);
+    int offset;
+    if (handshake >= timed_until)
+      timed_held_off++;
+    else begin
+      offset = int'(timed_from) - int'(handshake);
+      if (!timed_offsets.exists(offset))
+        timed_offsets[offset] = 0;
+      timed_offsets[offset]++;
+    end
+    timed_unplaced = 1'b0;
+  endtask
+
   // STIMULUS
   int unsigned last_accept     = 0;
   bit          sustain_on      = 1'b0;
@@ -403,6 +464,9 @@ module depth_cal_tb;
         fail("prompt", $sformatf("start of subframe taken %0d cycles after the packet end, at most %0d",
                                  cycle + 1 - last_accept, PROMPT_CYCLES));
       last_accept = cycle + 1;
+      if (timed_unplaced && entry[68] && !entry[70])
+        place_stall(cycle + 1);
+      start_timed(cycle + 1);
       if (entry[72]) begin
         if (flight_count() == 1023)
           fail("case_data", "too many pixels in flight");
@@ -493,7 +557,7 @@ module depth_cal_tb;
   task automatic temp_sync(input int cycles);
     int waited;
     waited = 0;
-    while (!sensor_done()) begin
+    while (timed_open != 0 || !sensor_done()) begin
       @(negedge clk);
       waited++;
       if (waited > STUCK_CYCLES) begin
@@ -545,6 +609,8 @@ module depth_cal_tb;
         end
         OP_MARK:
           mark(entry[63:0]);
+        OP_AT:
+          timed_items.push_back(entry);
         default: begin
           fail("case_data", $sformatf("unknown item %020x at %0d", entry, index));
           break;
@@ -580,6 +646,10 @@ module depth_cal_tb;
   endtask
 
   task automatic report();
+    foreach (timed_offsets[offset])
+      $display("%0d timed stalls began %0d cycles from the handshake of a start of subframe", timed_offsets[offset], offset);
+    if (timed_held_off != 0)
+      $display("%0d timed stalls held a start of subframe off until they ended", timed_held_off);
     foreach (check_errors[check])
       $display("check %s failed %0d times", check, check_errors[check]);
     $display("%0d output beats checked, %0d errors", beats_seen, errors);

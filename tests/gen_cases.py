@@ -25,6 +25,7 @@ OP_TEMP_SYNC = 6
 OP_RESET_ARM = 7
 OP_RESET_JOIN = 8
 OP_MARK = 9
+OP_AT = 10
 OP_HEADER = 11
 
 BEAT_OUTPUT = 1
@@ -34,6 +35,9 @@ IDLE_FORCE_READY = 1
 MARK_BEGIN = 1
 MARK_END = 2
 MARK_IDLE_WINDOW = 3
+
+AT_STALL = 1
+AT_TEMP_START = 2
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -69,6 +73,7 @@ class Case:
         self.cycles = 0
         self.temp_phase_ns = temp_phase_ns
         self.transfers = []
+        self.next_transfers = []
         self.transfer_hit = False
         self.armed = None
         self.trigger_pending = False
@@ -94,6 +99,7 @@ class Case:
         out = self.model.beat(data, user, int(last), prompt)
         flags = (BEAT_OUTPUT if out else 0) | (BEAT_PROMPT if prompt else 0)
         self.add(item(OP_BEAT, flags, int(last), user, data), 1 / self.ready_share)
+        self.open_next_transfers()
         if out:
             self.expect(out)
         return out
@@ -132,6 +138,7 @@ class Case:
         data = target << 60 | (reserved & 0x7FFFF) << 41 | (address & 0x1FF) << 32 | (word & 0xFFFF_FFFF)
         self.model.beat(data, 4 | (user & 3), int(last))
         self.add(item(OP_BEAT, 0, int(last), 4 | (user & 3), data))
+        self.open_next_transfers()
 
     def harmless(self, target, address, word):
         if 1 <= target <= 6:
@@ -194,13 +201,36 @@ class Case:
     def stall(self, cycles):
         self.add(item(OP_STALL, data=cycles), cycles)
 
+    def stall_after_next(self, cycles, delay):
+        """A stall of m_axis_tready from delay cycles after the handshake of
+        the next beat."""
+        if delay < 1:
+            raise m.StimulusError("a timed stall starts after the handshake that times it")
+        self.add(item(OP_AT, AT_STALL, data=delay << 32 | cycles), cycles)
+
     # TEMPERATURE
     def temp_start(self, value):
         self.add(item(OP_TEMP_START, data=value & 0xFFF), 0)
         self.transfers.append(value)
         self.trigger_pending = False
 
+    def temp_start_after_next(self, value, delay):
+        """temp_start, delay cycles after the handshake of the next beat. The
+        transfer is open from that beat on."""
+        if self.armed:
+            raise m.StimulusError("a timed reading where a reset may cut its beat")
+        self.add(item(OP_AT, AT_TEMP_START, data=delay << 32 | (value & 0xFFF)), 0)
+        self.next_transfers.append(value)
+
+    def open_next_transfers(self):
+        if self.next_transfers:
+            self.transfers += self.next_transfers
+            self.next_transfers = []
+            self.trigger_pending = False
+
     def temp_sync(self, cycles=SETTLE_CYCLES, dynamic=False):
+        if self.next_transfers:
+            raise m.StimulusError("a timed reading with no beat to time it")
         self.add(item(OP_TEMP_SYNC, data=cycles), cycles + 100)
         value = self.transfers[-1]
         if self.transfer_hit:
@@ -714,7 +744,74 @@ def run_temperature():
         case.temp_sync()
         case.settle()
         case.line(64, sof=True, freq=freq)
+
+    stalled_start(case)
     return case
+
+
+# STALLED START OF SUBFRAME
+STALL_LENGTHS = (10, 12, 14, 15, 16, 17, 18, 19, 20, 22, 25, 30, 40, 50, 65, 80, 300)
+STALL_STARTS = range(-3, 9)     # cycles from the handshake of the start of subframe
+READING_DELAYS = (3, 10)        # cycles from that handshake to the request
+
+
+def stalled_start(case):
+    """A start of subframe accepted as a stall of the output begins, with a
+    reading taken during the stall. The whole subframe uses the set that was
+    complete at its start, and the new reading's set comes in at the next
+    start of subframe of each frequency."""
+    rng = case.rng
+
+    # Bins b and b + 1 hold the same set, so the fraction of a reading does
+    # not matter. The three sets share c1 and up and differ in c0 by
+    # thousands, so a pixel corrected with a wrong set always shows it.
+    shared = [rng.choice((-1, 1)) * rng.randint(200, 3000) for _ in range(8)]
+    constants = ((5000, -3000), (-7000, 9000), (12000, -11000))
+    bins = (3, 12, 27)
+    writes = []
+    for freq in (0, 1):
+        for constant, first in zip(constants, bins):
+            coefs = [constant[freq]] + shared[1:]
+            for bin_index in (first, first + 1):
+                for word in range(4):
+                    value = (coefs[2 * word] & 0xFFFF) | (coefs[2 * word + 1] & 0xFFFF) << 16
+                    writes.append((m.TARGET_COEF, m.coef_address(freq, bin_index, word), value))
+    case.packet(writes)
+
+    def reading(index):
+        return bins[index] * 128 + rng.randint(0, 127)
+
+    sets = itertools.cycle(range(3))
+    case.temperature(reading(next(sets)))
+    case.line(16, sof=True, freq=1)
+    case.line(16, sof=True, freq=0)
+
+    # The frequency follows bit 0 of a Gray code of the point's number, so that
+    # each reading delay meets both frequencies.
+    points = list(itertools.product(STALL_LENGTHS, STALL_STARTS, READING_DELAYS))
+    freqs = [(index ^ index >> 1) & 1 for index in range(len(points) + 1)]
+    for index, (length, start, delay) in enumerate(points):
+        freq = freqs[index]
+        case.temp_start(reading(next(sets)))
+        case.temp_sync(80)
+
+        # The skid buffer holds a beat at half rate. The stall is timed from
+        # the handshake two pixels ahead of the start of subframe, 4 cycles
+        # before its own, so that it can also begin before that one.
+        case.ready_pattern("10")
+        case.line(28, last=False)
+        case.stall_after_next(length, start + 4)
+        case.pixel(case.random_samples())
+        case.pixel(case.random_samples(), last=True)
+        case.temp_start_after_next(reading(next(sets)), delay)
+        case.pixel(case.random_samples(), sof=True, freq=freq)
+        case.line(19)
+        case.ready_high()
+        case.temp_sync()
+
+        # The new set at the next start of subframe of each frequency
+        case.line(16, sof=True, freq=1 - freqs[index + 1])
+        case.line(16, sof=True, freq=freqs[index + 1])
 
 
 def run_lines():
