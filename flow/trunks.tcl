@@ -440,8 +440,8 @@ proc route_signals {trunks route_args} {
 # eco_5, issue_word[1] after the slew touch-up in signoff_13 and at the
 # global-route stage of dg15. Met5 is kept to the trunks, so the router
 # then leaves a short through the macro. Before each signal route, the nets
-# with a guide over a macro's interior are routed again alone, with every
-# layer blocked there. The interior leaves two gcells at the edge for pin
+# with a guide over a macro's interior are routed again alone, with met1 to
+# met4 blocked there. The interior leaves two gcells at the edge for pin
 # access.
 proc macro_interiors {} {
   set margin [expr {2 * 6900}]
@@ -509,19 +509,23 @@ proc route_off_macros {trunks} {
   }
   set parked [park_nets $others]
   set blockages {}
-  foreach name {met1 met2 met3 met4 met5} {
+  foreach name {met1 met2 met3 met4} {
     set layer [[ord::get_db_tech] findLayer $name]
     foreach interior $interiors {
       lappend blockages [odb::dbObstruction_create $block $layer {*}$interior]
     }
   }
-  set_layers
+  # The global router derates neither met5's capacity nor its blockages
+  # while the clock layers reach it, and still gives signals met5 there, so
+  # this route stops at met4.
+  set_routing_layers -signal met1-met4 -clock met1-met4
   set_global_routing_layer_adjustment met1 0.45
   set_global_routing_layer_adjustment met2 0.35
-  foreach layer {met3 met4 met5} {
+  foreach layer {met3 met4} {
     set_global_routing_layer_adjustment $layer 0.1
   }
   global_route -congestion_iterations 30
+  set_layers
   foreach blockage $blockages {
     odb::dbObstruction_destroy $blockage
   }
