@@ -65,6 +65,22 @@ remove_fillers
 # are left out by the command.
 buffer_ports -inputs -buffer_cell sky130_fd_sc_hd__buf_4
 buffer_ports -outputs -buffer_cell sky130_fd_sc_hd__buf_4
+
+# The scan inputs have no hold check in the functional mode that this
+# repair times, and their paths to the chains' first registers read only
+# +0.95 to +5.4 ps at ff in shift mode (signoff_8, signoff_12, signoff_13),
+# so their port buffers become delay cells.
+foreach port [get_ports {scan_in[*]}] {
+  set bterm [$block findBTerm [get_full_name $port]]
+  if {$bterm eq "NULL"} {
+    error "no port [get_full_name $port] in the database"
+  }
+  foreach iterm [[$bterm getNet] getITerms] {
+    if {[$iterm isInputSignal]} {
+      replace_cell [sta::find_instance [[$iterm getInst] getName]] sky130_fd_sc_hd__dlygate4sd3_1
+    }
+  }
+}
 foreach name $upsized {
   set inst [$block findInst $name]
   if {[regexp {^(sky130_fd_sc_hd__clk(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> base size] && $size < 16} {
