@@ -181,11 +181,66 @@ proc add_trunk_guides {net} {
   set xs [lsort -integer $xs]
   set ys [lsort -integer $ys]
   set die [[ord::get_db_block] getDieArea]
-  set outline [odb::new_Rect [expr {max([$die xMin], [lindex $xs 0] - 2 * $step)}] \
-    [expr {max([$die yMin], [lindex $ys 0] - 6 * $step)}] [expr {min([$die xMax], [lindex $xs end] + 2 * $step)}] \
-    [expr {min([$die yMax], [lindex $ys end] + 6 * $step)}]]
-  odb::dbGuide_create $net [lindex $stack 3] [lindex $stack 4] $outline 0
-  odb::dbGuide_create $net [lindex $stack 4] [lindex $stack 4] $outline 0
+  set x0 [expr {[lindex $xs 0] - 2 * $step}]
+  set y0 [expr {[lindex $ys 0] - 6 * $step}]
+  set x1 [expr {[lindex $xs end] + 2 * $step}]
+  set y1 [expr {[lindex $ys end] + 6 * $step}]
+
+  # Macros
+  # A trunk guided over a macro on met4 drops between the straps into the
+  # macro's lower layers and leaves shorts that the signal pass cleared in
+  # some builds only (1,149 after the trunk pass of signoff_14's first route
+  # stage, about 390 against the grid SRAMs). The met4 guide leaves out
+  # every macro that the box meets, and the box reaches three gcells round
+  # it, so the way round stays inside the guide.
+  set holes {}
+  set grown 1
+  while {$grown} {
+    set grown 0
+    set holes {}
+    foreach macro [macro_gcell_boxes $step] {
+      lassign $macro mx0 my0 mx1 my1
+      if {$mx0 < $x1 && $mx1 > $x0 && $my0 < $y1 && $my1 > $y0} {
+        lappend holes $macro
+        foreach {name value} [list x0 [expr {min($x0, $mx0 - 3 * $step)}] y0 [expr {min($y0, $my0 - 3 * $step)}] \
+            x1 [expr {max($x1, $mx1 + 3 * $step)}] y1 [expr {max($y1, $my1 + 3 * $step)}]] {
+          if {$value != [set $name]} {
+            set $name $value
+            set grown 1
+          }
+        }
+      }
+    }
+  }
+  set x0 [expr {max([$die xMin], $x0)}]
+  set y0 [expr {max([$die yMin], $y0)}]
+  set x1 [expr {min([$die xMax], $x1)}]
+  set y1 [expr {min([$die yMax], $y1)}]
+  set clipped {}
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    lappend clipped [list [expr {max($x0, $hx0)}] [expr {max($y0, $hy0)}] [expr {min($x1, $hx1)}] [expr {min($y1, $hy1)}]]
+  }
+  foreach box [window_complement [list $x0 $y0 $x1 $y1] $clipped] {
+    odb::dbGuide_create $net [lindex $stack 3] [lindex $stack 4] [odb::new_Rect {*}$box] 0
+  }
+  odb::dbGuide_create $net [lindex $stack 4] [lindex $stack 4] [odb::new_Rect $x0 $y0 $x1 $y1] 0
+}
+
+# Macro outlines widened to whole gcells.
+proc macro_gcell_boxes {step} {
+  if {[info exists ::macro_gcell_boxes]} {
+    return $::macro_gcell_boxes
+  }
+  set ::macro_gcell_boxes {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+      set box [$inst getBBox]
+      lappend ::macro_gcell_boxes [list [expr {([$box xMin] / $step) * $step}] [expr {([$box yMin] / $step) * $step}] \
+        [expr {(([$box xMax] + $step - 1) / $step) * $step}] [expr {(([$box yMax] + $step - 1) / $step) * $step}]]
+    }
+  }
+  return $::macro_gcell_boxes
 }
 
 # PIN ACCESS
