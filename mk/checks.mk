@@ -6,14 +6,20 @@ SRAM_LIBS := $(wildcard $(PDK_ROOT)/sky130A/libs.ref/sky130_sram_macros/lib/sky1
 
 .PHONY: check-macro-pins
 
-# flops at SRAM pins have no asynchronous reset
-check-macro-pins: $(BUILD)/synth/depth_cal.odb
-	$(PYTHON) scripts/check_macro_pins.py $(BUILD)/synth/depth_cal.v $(SC_LIB) $(SRAM_LIBS)
+# FLOPS AT SRAM PINS
+# No asynchronous reset. The synthesized netlist is read, and built first,
+# unless MACRO_PINS_NETLIST names another.
+SYNTH_NETLIST      := $(BUILD)/synth/depth_cal.v
+MACRO_PINS_NETLIST ?= $(SYNTH_NETLIST)
+
+check-macro-pins: $(if $(filter $(SYNTH_NETLIST),$(MACRO_PINS_NETLIST)),$(BUILD)/synth/depth_cal.odb)
+	$(PYTHON) scripts/check_macro_pins.py $(MACRO_PINS_NETLIST) $(SC_LIB) $(SRAM_LIBS)
 
 # OWN SIGN-OFF CHECKS
 # Each reads a finished database, which is never rebuilt from here.
 FINAL_DB       ?= $(BUILD)/final/depth_cal.odb
 FINAL_SPEF     ?=
+CLOCK_TREE_SPEF_DIR ?=         # depth_cal_CORNER.spef for each corner, else extracted
 CLOCK_TREE_DB  ?= $(FINAL_DB)
 GATING_DB      ?= $(FINAL_DB)
 IDLE_POWER_DB  ?= $(FINAL_DB)
@@ -24,7 +30,7 @@ CHECKS_DIR     := $(BUILD)/checks
 
 check-clock-tree:
 	@mkdir -p $(CHECKS_DIR)
-	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF=$(FINAL_SPEF) \
+	CLOCK_TREE_DB=$(CLOCK_TREE_DB) CLOCK_TREE_SPEF_DIR=$(CLOCK_TREE_SPEF_DIR) \
 	  CLOCK_TREE_LOGS=$(CHECKS_DIR)/clock_tree OPENROAD=$(OPENROAD) tclsh scripts/clock_tree.tcl
 
 check-gating:

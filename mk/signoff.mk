@@ -12,13 +12,20 @@ SIGNOFF_FLAGS ?=                # --record renews runs/signoff.csv
 OWN_SIGNOFF_CHECKS := check-scan check-xcheck check-macro-pins check-clock-tree check-gating \
                       check-idle-power check-compliance views
 
+# The scan check writes the final database's netlist, and the four-state
+# simulation and the SRAM pin check after it read that file. It is removed
+# first, so that a netlist of another database left from an earlier run is
+# never read.
+SIGNOFF_NETLIST = $(SCAN_DIR)/depth_cal.v
+
 signoff: $(BUILD)/gds/depth_cal.gds
-	@rm -f $(BUILD)/signoff.rc; \
+	@rm -f $(BUILD)/signoff.rc $(SIGNOFF_NETLIST); \
 	{ $(SIGNOFF) run signoff/depth_cal.toml $(SIGNOFF_FLAGS) --out $(SIGNOFF_OUT) -j $(SIGNOFF_JOBS) \
 	    > $(BUILD)/signoff.log 2>&1; echo $$? > $(BUILD)/signoff.rc; } & \
 	failed=0; \
 	for step in $(OWN_SIGNOFF_CHECKS); do \
-	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) > $(BUILD)/$$step.log 2>&1; then \
+	  if $(MAKE) --no-print-directory $$step SCAN_DB=$(FINAL_DB) XCHECK_NETLIST=$(SIGNOFF_NETLIST) \
+	      MACRO_PINS_NETLIST=$(SIGNOFF_NETLIST) > $(BUILD)/$$step.log 2>&1; then \
 	    echo "$$step: pass"; else echo "$$step: FAIL, see $(BUILD)/$$step.log"; failed=1; fi; \
 	done; \
 	wait; \

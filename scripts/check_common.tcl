@@ -185,10 +185,32 @@ proc sink_name {iterm} {
   return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
 }
 
+# VIA RESISTANCE
+proc set_kit_via_resistance {} {
+  set tech_lef $::env(PDK_ROOT)/sky130A/libs.ref/sky130_fd_sc_hd/techlef/sky130_fd_sc_hd__nom.tlef
+  set channel [open $tech_lef r]
+  set text [read $channel]
+  close $channel
+  set count 0
+  foreach {whole layer body} [regexp -all -inline {\nLAYER (\w+)\n(.*?)\nEND \1\n} $text] {
+    if {[regexp {TYPE CUT ;} $body] && [regexp {\n\s*RESISTANCE ([0-9.]+) ;} $body -> ohms]} {
+      [[ord::get_db_tech] findLayer $layer] setResistance $ohms
+      incr count
+    }
+  }
+  if {$count != 5} {
+    error "found $count cut resistances in $tech_lef, not five"
+  }
+}
+
 # PARASITICS
 # A routed database is extracted and the result read back as SPEF, because
 # extract_parasitics by itself leaves the timer without any wire load.
-proc read_parasitics {block spef scratch_spef} {
+# Without rules the platform's single pattern model is used. With the kit's
+# max, nom or min rules the cuts take the kit's nominal via resistance
+# first, as in the hand-off views, since the platform's tech LEF gives them
+# none.
+proc read_parasitics {block spef scratch_spef {rules ""}} {
   global platform_dir
   set routed 0
   foreach net [$block getNets] {
@@ -200,11 +222,18 @@ proc read_parasitics {block spef scratch_spef} {
   if {$spef ne ""} {
     read_spef $spef
     set kind spef
-  } elseif {$routed} {
+  } elseif {$routed && $rules eq ""} {
     extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
     write_spef $scratch_spef
     read_spef $scratch_spef
     set kind extracted
+  } elseif {$routed} {
+    set_kit_via_resistance
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $::env(PDK_ROOT)/sky130A/libs.tech/openlane/rules.openrcx.sky130A.$rules.calibre
+    write_spef $scratch_spef
+    read_spef $scratch_spef
+    set kind "$rules rules"
   } else {
     estimate_parasitics -placement
     set kind placement

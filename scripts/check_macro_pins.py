@@ -40,6 +40,7 @@ def main():
     netlist, libraries = sys.argv[1], sys.argv[2:]
     if not os.path.isfile(netlist):
         sys.exit(f"FAIL: no netlist at {netlist}")
+    print(f"netlist: {netlist}", flush=True)
     design = netlist_json(netlist, libraries)
     tops = [module for module in design["modules"].values() if module.get("attributes", {}).get("top")]
     if len(tops) != 1:

@@ -1,5 +1,6 @@
 set script [file normalize [info script]]
 set corners {ss_100C_1v60 tt_025C_1v80 ff_n40C_1v95}
+set corner_rules {ss_100C_1v60 max tt_025C_1v80 nom ff_n40C_1v95 min}
 set modes {func shift}
 set skew_limit 0.6
 set insertion_limit 3.5
@@ -18,6 +19,29 @@ if {![info exists ::env(CLOCK_TREE_CORNER)]} {
     exit 1
   }
 
+  # A SPEF folder must hold one SPEF for each corner, named as the views
+  # name theirs. Without one every corner is extracted with its own rules.
+  set spef_dir [expr {[info exists ::env(CLOCK_TREE_SPEF_DIR)] ? $::env(CLOCK_TREE_SPEF_DIR) : ""}]
+  set spefs [dict create]
+  foreach corner $corners {
+    if {$spef_dir eq ""} {
+      dict set spefs $corner ""
+      continue
+    }
+    set spef $spef_dir/depth_cal_$corner.spef
+    if {![file exists $spef]} {
+      puts "clock tree: FAIL, no SPEF for $corner at $spef"
+      exit 1
+    }
+    dict set spefs $corner $spef
+  }
+  puts "database: $database"
+  if {$spef_dir eq ""} {
+    puts "parasitics: a routed database is extracted with the kit's rules of each corner ($corner_rules)"
+  } else {
+    puts "parasitics: [join [dict values $spefs] {, }]"
+  }
+
   set results {}
   set faults {}
   foreach mode $modes {
@@ -27,6 +51,7 @@ if {![info exists ::env(CLOCK_TREE_CORNER)]} {
       set ::env(CLOCK_TREE_CORNER) $corner
       set ::env(CLOCK_TREE_MODE) $mode
       set ::env(CLOCK_TREE_SCRATCH) $log_dir/${mode}_$corner.spef
+      set ::env(CLOCK_TREE_SPEF) [dict get $spefs $corner]
       set failed [catch {exec $openroad -no_init -exit $script > $log 2>@1}]
       unset ::env(CLOCK_TREE_CORNER)
       set channel [open $log r]
@@ -125,7 +150,7 @@ unset_timing_derate
 
 # PARASITICS
 set spef [expr {[info exists ::env(CLOCK_TREE_SPEF)] ? $::env(CLOCK_TREE_SPEF) : ""}]
-set parasitics [read_parasitics $block $spef $::env(CLOCK_TREE_SCRATCH)]
+set parasitics [read_parasitics $block $spef $::env(CLOCK_TREE_SCRATCH) [dict get $corner_rules $corner]]
 
 # CLOCK PINS
 set cells [read_kit_cells $corner_lib]

@@ -29,7 +29,7 @@ module xcheck_tb;
   logic        temp_req = 1'b0;
   logic [11:0] temp_data = '0;
   logic        temp_ack;
-  logic [7:0]  scan_in = '0;
+  logic [7:0]  scan_in = '0;                 // scan held inactive
   logic [7:0]  scan_out;
 
   depth_cal u_dut (
@@ -97,6 +97,14 @@ module xcheck_tb;
     $display("FAIL %s is %b at %0.1f ns (%s)", name, value, $realtime, phase);
   endtask
 
+  // In a netlist with its chains stitched (+netlist), each scan_out shows
+  // the last flop of its chain in functional mode. Those are SRAM data
+  // registers that no reset clears, so scan_out counts as a control output
+  // only in the RTL, where it is tied low.
+  bit netlist = 1'b0;
+
+  initial netlist = $test$plusargs("netlist");
+
   task automatic check_outputs;
     if (!checking)
       return;
@@ -105,8 +113,9 @@ module xcheck_tb;
     check_output("m_axis_tuser", m_axis_tuser);
     check_output("m_axis_tlast", m_axis_tlast);
     check_output("temp_ack", temp_ack);
-    for (int i = 0; i < 8; i++)
-      check_output($sformatf("scan_out[%0d]", i), scan_out[i]);
+    if (!netlist)
+      for (int i = 0; i < 8; i++)
+        check_output($sformatf("scan_out[%0d]", i), scan_out[i]);
     // Every map and the correction are turned off before the pixels, so no
     // unwritten memory word reaches a valid beat.
     if (m_axis_tvalid === 1'b1)
@@ -227,6 +236,8 @@ module xcheck_tb;
     idle(IDLE_CYCLES);
 
     $display("reset: rst_n and rst_temp_n low for %0.0f ns", RESET_NS);
+    if (netlist)
+      $display("netlist: scan_en, scan_mode and scan_in are held low and scan_out is not checked");
     $display("traffic: 3 configuration beats, 1 temperature reading, %0d pixels, %0d output beats",
              pixels, beats);
     if (beats == 0) begin
