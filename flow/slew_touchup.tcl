@@ -50,6 +50,57 @@ proc stronger_master {master} {
   return NULL
 }
 
+# FAR LOADS
+# A buffer beside a buffer of the largest size takes the whole wire and
+# helps nothing: scan_enable_branch_net_162776 in signoff_14 was buffered
+# three times over and still read 0.89 ns at its leaves beyond the
+# south-east SRAM. Such a net's farthest loads, with every load within
+# half the farthest distance of the farthest one, get a buf_16 of their own
+# at their centre. When that takes every load, the buf_16 goes halfway
+# along instead, as a repeater.
+proc split_far_loads {driver net buffer_name net_name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [$driver getLocation] dx dy
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if {[$iterm getInst] ne $driver} {
+      lassign [[$iterm getInst] getLocation] x y
+      lappend loads [list [expr {abs($x - $dx) + abs($y - $dy)}] $x $y $iterm]
+    }
+  }
+  set loads [lsort -integer -decreasing -index 0 $loads]
+  lassign [lindex $loads 0] reach fx fy
+  set far {}
+  set sx 0
+  set sy 0
+  foreach load $loads {
+    lassign $load distance x y iterm
+    if {abs($x - $fx) + abs($y - $fy) <= $reach / 2} {
+      lappend far $iterm
+      incr sx $x
+      incr sy $y
+    }
+  }
+  set cx [expr {double($sx) / [llength $far]}]
+  set cy [expr {double($sy) / [llength $far]}]
+  if {[llength $far] == [llength $loads]} {
+    set cx [expr {($cx + $dx) / 2}]
+    set cy [expr {($cy + $dy) / 2}]
+  }
+  set pins {}
+  foreach iterm $far {
+    set pin [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+    if {$pin eq "NULL" || $pin eq ""} {
+      error "no timer pin for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    }
+    lappend pins $pin
+  }
+  puts "touch-up: [$driver getName] ([[$driver getMaster] getName]) split on [$net getName],\
+    [llength $far] of [llength $loads] loads to a buffer at ([format %.1f [expr {$cx / $dbu}]], [format %.1f [expr {$cy / $dbu}]])"
+  insert_buffer -buffer_cell sky130_fd_sc_hd__buf_16 -net [$net getName] -load_pins $pins \
+    -location [list [expr {$cx / $dbu}] [expr {$cy / $dbu}]] -buffer_name $buffer_name -net_name $net_name
+}
+
 # DRIVERS OVER THE MARGIN
 # A driver that is sized up loads its own driver more, and on the empty
 # build of commit a6760c5 the second touch-up's 27 resized cells left seven
@@ -100,6 +151,10 @@ for {set pass 1} {$pass <= 4} {incr pass} {
     incr buffered
     incr changed
     dict set handled $name buffered
+    if {[regexp {^sky130_fd_sc_hd__buf_} [[$inst getMaster] getName]]} {
+      split_far_loads $inst $net touchup_buf_$buffered touchup_net_$buffered
+      continue
+    }
     lassign [$inst getLocation] x y
     puts "touch-up: $name ([[$inst getMaster] getName]) buffered on [$net getName]"
     insert_buffer -buffer_cell sky130_fd_sc_hd__buf_8 -net [$net getName] \
