@@ -134,8 +134,8 @@ the timing model at ss is 0.043 pF on ``clk`` and 0.023 pF on ``clk_temp``.
 The chip's tree should balance the block's ``clk`` pin against the insertion
 below. Insertion is the latest arrival of the rising ``clk`` edge at any of
 the 5,273 ``clk`` flops and 14 macro clock pins. Skew and insertion come from
-the project's own clock tree check on the routed database with extracted
-parasitics and no derates. The mean arrivals, against which the port budgets
+the project's own clock tree check on the routed database, extracted
+separately at each corner with that corner's rules and without derates. The mean arrivals, against which the port budgets
 are set, come from sign-off's clocks check.
 
 .. list-table::
@@ -147,23 +147,25 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 3.167 ns
-     - 0.531 ns
-     - 3.089 ns
-     - 1.551 ns
+     - 3.721 ns
+     - 0.699 ns
+     - 3.320 ns
+     - 1.488 ns
    * - tt_025C_1v80
-     - 1.857 ns
-     - 0.301 ns
-     - 1.749 ns
-     - 0.856 ns
+     - 2.072 ns
+     - 0.352 ns
+     - 1.869 ns
+     - 0.808 ns
    * - ff_n40C_1v95
-     - 1.310 ns
-     - 0.223 ns
-     - 1.189 ns
-     - 0.573 ns
+     - 1.402 ns
+     - 0.229 ns
+     - 1.275 ns
+     - 0.540 ns
 
-Modes func and shift give the same figures. The specification's limits are
-0.6 ns of skew and 3.5 ns of insertion at every corner.
+The figures are those of run ``signoff_15``. Modes func and shift give the
+same figures. The specification's limits are 0.6 ns of skew and 3.5 ns of
+insertion at every corner, so skew and insertion at ss_100C_1v60 are
+missed, and the chip's tree must allow for them.
 
 The hand-off timing models are written from the routed parasitics, one
 corner a session, and their clock-tree paths are compared with the routed
@@ -361,9 +363,9 @@ Estimates and what was not checked
   5 mW per SRAM is an assumption. All power figures are at the typical corner
   and leave out glitch power.
 - The IR drop assumes ideal supplies at the strap ends.
-- The own clock tree check extracts with the flow's single RC model at
-  every corner, so its ss and ff figures carry no corner-specific wire
-  resistance or capacitance.
+- The own clock tree check extracts each corner with the kit's own rules
+  (max at ss_100C_1v60, nom at tt_025C_1v80, min at ff_n40C_1v95) and the
+  kit's nominal via resistance, as the hand-off SPEF does.
 - Capture with ``scan_mode`` high is not a timed mode. Mode func times
   capture paths with ``scan_mode`` low, and mode shift times shifting only.
   No test patterns or fault coverage were produced.
@@ -382,3 +384,8 @@ notes.
 - Hold in mode shift at ff holds by 3.7 ps only, from ``scan_in[4]`` to the
   first register of its chain, with the budget's minimum input delay of
   0 ns; the chip's scan path into that pin must not arrive earlier.
+- Skew and insertion at ss_100C_1v60 are over the limits when each corner
+  is extracted with its own rules: 0.699 and 3.721 ns in ``signoff_15``
+  (see the clock table). The database of ``signoff_8`` was measured only
+  with the single pattern model (0.531 and 3.167 ns at ss) and was not
+  measured again.

@@ -52,6 +52,37 @@ purpose, in a scratch folder under ``build/``, and failed as it should.
        0.375 to 0.475 ns
      - ``setup worst slack 3.3613 ns, sign-off 3.4613 ns, difference
        -0.1000 ns (within 0.0001): FAIL``
+   * - ``make check-xcheck XCHECK_NETLIST=...`` (the final netlist, as in
+       ``make signoff``)
+     - a copy of the route-stage netlist of ``signoff_14`` whose
+       ``m_axis_tvalid`` flop has no reset and holds its own output; and a
+       netlist name that does not exist
+     - ``FAIL m_axis_tvalid is x at 311.2 ns (idle after reset)``,
+       ``xcheck: FAIL, 538 unknown samples``; ``xcheck: FAIL, no netlist
+       ../nothing.v``
+   * - ``make check-macro-pins MACRO_PINS_NETLIST=...``
+     - the same netlist with the flop at ``addr0[7]`` of the coefficient
+       SRAM changed from sdfxtp_4 to sdfrtp_4
+     - ``flop u_coef_interp/u_ram/u_pins/addr0[7]$_DFF_P_
+       (sky130_fd_sc_hd__sdfrtp_4) has an asynchronous reset``,
+       ``macro pins checked: 397 on 7 macros, faults: 1``, ``FAIL``
+   * - ``make check-clock-tree CLOCK_TREE_SPEF_DIR=...``
+     - a folder without the SPEF of a corner
+     - ``clock tree: FAIL, no SPEF for ss_100C_1v60 at
+       ../nospef/depth_cal_ss_100C_1v60.spef``
+   * - the signal routes' short check (``check_macro_shorts`` in
+       ``flow/trunks.tcl``)
+     - a DRC report with the short of ``signoff_13`` against the coefficient
+       SRAM; and a report that does not exist
+     - ``short against macro u_coef_interp/u_ram/u_macro``, ``1 shorts
+       against a macro``, exit 1; ``no DRC report ... from the signal
+       route``
+   * - the signal routes' guide check (``route_off_macros`` in
+       ``flow/trunks.tcl``)
+     - the global-route database of ``signoff_14``, whose five crossing nets
+       were routed again with met5 still in the global router's layers
+     - ``5 nets keep a guide over a macro,
+       u_coef_interp/issue_word\[1\] among them``, exit 1
    * - the flow's own stops
      - a floating scan input, a repair buffer without supply connection, an
        SDC with a name that matches nothing, a macro moved off grid and onto
