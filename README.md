@@ -12,66 +12,69 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_12` (commit 68ef7bf).
+The picture is the routed design of run `signoff_15` (commit 133c63b).
 
-**The sign-off command passes; two own targets are missed.** Run
-`signoff_12` (commit 68ef7bf) ended in `SIGNOFF PASS depth_cal: 29 passed`,
-with DRC, LVS, antenna, timing in both modes at every corner, slew,
-capacitance, clocks and IR clean (`runs/signoff_12.rst`). Its stages up
-to the ECO come from a build from an empty build folder (`signoff_9`), and
-make rebuilt the later steps of the final stage after the slew touch-up's
-fixes; it is not one run from an empty build folder. The project's own
-checks pass on the same database for scan, four-state simulation, macro
-pins, skew and insertion and the gated share, and miss on two targets:
-idle power (15.7% of full load against 15%) and the clock-trunk layer rule
-(108 of 365 trunk nets with met1 to met3 wire beyond pin access). So the
+**The sign-off command passes; three own targets are missed.** Run
+`signoff_15` (commit 133c63b) ended in `SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS,
+antenna, timing in both modes at every corner, slew, capacitance, clocks and
+IR clean (`runs/signoff_15.rst`). Its stages up to the ECO come from the
+build from an empty build folder of `signoff_14`, whose scripts they equal,
+and make rebuilt the final stage's touch-up steps after the touch-up's
+change; `signoff_14` itself failed only on 12 slew pins of one net
+(`runs/signoff_14.rst`). The project's own checks pass on the same database
+for scan, the four-state simulation and the SRAM-pin flops (both on the
+final netlist) and the gated share, and miss on three targets: idle power
+(15.9% of full load against 15%), the clock-trunk layer rule (155 of 481 trunk nets with met1 to met3 wire beyond pin access) and skew and
+insertion at ss (0.699 and 3.721 ns against 0.6 and 3.5 ns), now that the
+clock tree check extracts each corner with its own rules. So the
 specification's targets are not all met, and the design is not signed off
-as a whole. Release 1.1 is the earlier passing run `signoff_8`. The one
-run from an empty build folder on later scripts, `signoff_13` (commit
-264e2b5), failed on a single wire through the coefficient SRAM
-(`runs/signoff_13.rst`).
+as a whole. Release 1.1 is the earlier passing run `signoff_8`.
 
 ## Targets and results
 
-Figures come from run `signoff_12` (commit 68ef7bf) unless the row says
+Figures come from run `signoff_15` (commit 133c63b) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through
 them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.976 ns (both modes, three corners, extracted, 5% OCV) | `signoff_12` | met |
-| hold | 0 ns | +0.0054 ns at ff in mode shift (`scan_in[4]` to its chain's first register), +0.039 ns in mode func | `signoff_12` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_12` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_12` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,777 synthesized, 59,166 placed and routed (no taps or fill) | `signoff_12` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 46.6% routed | `place_d3`, `signoff_12` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2801.1 x 1867.4 um, 5,230,774 um2 | `signoff_12` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.531 / 3.171 ns at ss, 0.295 / 1.860 at tt, 0.216 / 1.310 at ff | `make check-clock-tree` in `signoff_12` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 128.46 ps worst, 0 of 5,291 pins over | `signoff_12` | met |
-| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst slew 0.633 ns at ss on an SRAM address pin, worst load 25.33 fF of 27.56 on an SRAM output), no unbuffered port | `signoff_12` | met |
-| antenna | clean | 0 nets | `signoff_12` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.277% (4.99 mV) | `signoff_12` | met |
-| idle power | 15% of full load | 15.7% (5.320 of 33.855 mW standard-cell power) | `make check-idle-power` in `signoff_12` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,273 `clk` flops) | `make check-gating` in `signoff_12` | met |
-| manufacturability rules | zero violations | trunks 108 of 365 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_12` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 27 min, LVS 14 min) | `signoff_12` | met |
-| scan | eight chains | 8 chains, 5,290 flops, all shifting on the routed netlist | `make check-scan` in `signoff_12` | met |
-| coverage | 90% lines and branches | 99.64% lines, 99.13% branches | `signoff_12`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; second draw `--seed 2`: 27 of 30, 19 of 20 (bench of commit d012b4e) | `signoff_12`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.756 ns (both modes, three corners, extracted, 5% OCV) | `signoff_15` | met |
+| hold | 0 ns | +0.0149 ns at ff in both modes (into `u_cordic_vector/s15_side[2]`); +0.271 ns at ss | `signoff_15` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_15` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_15` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_15` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_14`, `signoff_15` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_15` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.699 / 3.721 ns at ss (max rules), 0.352 / 2.072 at tt (nom), 0.229 / 1.402 at ff (min) | `make check-clock-tree` in `signoff_15` | missed at ss |
+| clock pin slew at tt (sign-off) | 150 ps | the command's clocks check passed, 16 of 16 items | `signoff_15` | met |
+| slew, capacitance, port buffers | Liberty, SDC | 0 pins over, no unbuffered port (electrical 19 of 19 items) | `signoff_15` | met |
+| antenna | clean | 0 nets | `signoff_15` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.99 mV) on VDD, 0.27% on VSS | `signoff_15` | met |
+| idle power | 15% of full load | 15.9% (5.479 of 34.502 mW standard-cell power) | `make check-idle-power` in `signoff_15` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_15` | met |
+| manufacturability rules | zero violations | trunks 155 of 481 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_15` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 27 min, LVS 14 min) | `signoff_15` | met |
+| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_15` | met |
+| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_15`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_15`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_13.rst` hold the tool's lines and the causes;
+to `runs/signoff_15.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
 
-The RTL is frozen at commit e39ace7. A later RTL change needs a reason from
-a report, a review or a failing test.
+The RTL was frozen at commit e39ace7 and changed once since, at commit
+46bcda3, on a failing bench run: the coefficient bank control now decides a
+start of subframe's bank swap in the pixel's first cycle in stage 1 and
+holds it while the output stalls, and the reads of a frequency wait while
+such a swap is held. A later RTL change needs a reason from a report, a
+review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit ccd48d5; the
-commits after it change only records and this file) printed
-`ci: 6 passed, 0 failed` in 14 minutes, with sign-off's coverage and
-mutants checks among its steps.
+CI (`.ci/run` on a fresh clone with an empty HOME, commit ad40f50; the
+commits after it change the slew touch-up, records, documents and this
+file) printed `ci: 6 passed, 0 failed` in 15 minutes, with sign-off's
+coverage and mutants checks among its steps.
 
 Closed:
 
@@ -80,6 +83,13 @@ Closed:
 - The RTL at full size. The bench passes all twelve runs on the RTL and, in
   sign-off's gatesim, on the synthesized and the routed netlist from three
   random starts and from all ones. Coverage and mutants pass in CI.
+- A reading taken while the output stalls no longer replaces the set that a
+  start of subframe took. The temperature run checks every output beat
+  against the model at 408 points (stalls of 10 to 300 cycles timed from
+  3 cycles before to 8 after the start of subframe's handshake, a reading
+  3 or 10 cycles after it, and the next start of subframe of each
+  frequency); on the bank control before commit 46bcda3 it fails at 46
+  points.
 - The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
   placement, an own clock tree (`runs/cts_tree.rst`), clock trunks routed
   first and alone, signal routing with met5 closed to signals, antenna
@@ -87,7 +97,7 @@ Closed:
   with a fault on the ECO's own guides, two slew touch-ups on a new
   extraction, a buffer beside each macro input still over the antenna
   ratio, and the GDS.
-- Sign-off: `signoff_8` and `signoff_12` passed all 29 checks that apply (lock, design,
+- Sign-off: `signoff_8`, `signoff_12` and `signoff_15` passed all 29 checks that apply (lock, design,
   size, structure, bench, equiv, crossings, placement, antenna, coverage,
   grid, gatesim, parasitics, electrical, corners, slack, macros, power,
   clocks, constrained, sdc, exceptions, routing, mutants, ir, rtl, lvs, drc
@@ -100,10 +110,14 @@ Closed:
   `runs/signoff_5.rst` to `runs/signoff_8.rst`). 269 pins over at ss in
   `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
   `signoff_8`, 7 and 3 again from an empty build, 0 in `signoff_12`
-  once the touch-up found flop outputs by name.
+  once the touch-up found flop outputs by name, 12 on one net in
+  `signoff_14` and 0 in `signoff_15` once a buffer of the largest size got
+  its far loads split off.
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
-  `signoff_8` and +5.4 ps in `signoff_12`. The shift SDC's two waivers (the temperature reading register
+  `signoff_8` and +5.4 ps in `signoff_12`, and with a delay cell in place
+  of that buffer the worst hold path at ff is elsewhere (+14.9 ps in
+  `signoff_15`). The shift SDC's two waivers (the temperature reading register
   and the request synchronizer's first stage) were in force in every whole
   run, and each keeps its written reason.
 - The open reset net of `signoff_4`: nets that a pin-access retry takes the
@@ -115,50 +129,61 @@ Closed:
   (`runs/trunks.rst`). Diodes are legalized with padding (0 padding faults).
 - Clock-pin slew at tt: the ECO splits middle inverters with more than
   eight leaves when one of their leaves misses (126 ps worst in `signoff_8`).
-- Own checks on the routed design: skew and insertion, gating share, scan
-  shift, four-state simulation, macro-pin flops.
+- Own checks on the final database: gating share and scan shift; the
+  four-state simulation and the SRAM-pin flop check read the netlist that
+  the scan check writes from `build/final/depth_cal.odb` in `make signoff`
+  (in CI they read the RTL of `design.json` and `build/synth/depth_cal.v`,
+  and each log names what it read). On a netlist the four-state run holds
+  `scan_en`, `scan_mode` and `scan_in` low and does not check `scan_out`,
+  which shows each chain's last register, an SRAM data register without
+  reset. The clock tree check extracts the final database at each corner
+  with the kit's own rules (max at ss_100C_1v60, nom at tt_025C_1v80, min at
+  ff_n40C_1v95) and the kit's nominal via resistance; the figures of
+  `signoff_13` and earlier rest on the platform's single pattern model.
+- Shorts through an SRAM: before every signal route, a net with a guide
+  over a macro's interior is routed again alone with met1 to met4 blocked
+  there (the global router gives signals met5 while the clock layers reach
+  it, so that route stops at met4), and a route that leaves a short
+  against a macro stops the flow. Trunk guides keep met4 off every macro
+  their box meets (`runs/signoff_14.rst`).
 - Hand-off views and their checks (`make views`, `make check-views`), with
   an SDC for each mode and corner and timing models written without the
   SDC's driving cells; and the integration notes (`doc/integration.rst`).
 
 Open:
 
-- Trunks below met4: 108 of 365 clock trunk nets in `signoff_12` (106 in
-  `signoff_8` and `signoff_3`; 92 of 358 at the route stage of `route_4`) have wire on met1
-  to met3 more than 5 um from a pin. The trunk pass leaves 66, where the
-  windows of clock cells that stand close together let a trunk through, and
-  the signal and ECO routes reroute trunks they find in violation with the
-  lower layers open. Holding the trunks as special nets crashes the router,
-  and passes that routed the faulty trunks again stalled
-  (`runs/trunks.rst`).
-- Idle power 15.7% against 15% (`runs/idle_power.rst`): about 400 scattered
-  ungated registers need 30 groups, 65 leaves and 38 balancing buffers that
-  toggle while the stream is stalled. Not splitting their leaves gave 15.7%
-  at the clock-tree stage but 160 clock pins over 135 ps at tt; larger
-  groups and buffer leaves gained nothing. Data-driven clock gates on 200 of
-  those registers (enable = OR of D xor Q, added at the floorplan, branch
-  `data-gating`) read 12.7% at the clock-tree stage against 17.0% without
-  them, but the whole build's detailed route left 116 violations where the
-  gates crowd the SRAM pin edges. A second attempt on the branch gates 134
-  flops with an asynchronous reset (12 gates) and keeps the trunks' met4
-  guides off the macros: its route stage (build `dg15`, commit eaeb342)
-  reads 14.2% extracted, with two signal nets left shorted through the
-  coefficient SRAM, and it was stopped before its final stage for time.
-  No whole run has judged it, so it is not on the main line.
-- No single run from an empty build folder has passed. The scripts of
-  `signoff_8` from an empty build (`signoff_9`, commit a6760c5, three hours
-  to the end of sign-off) failed only on 7 slew pins at ss, and two
-  rebuilds of the touch-up steps on that build (`signoff_10`, `signoff_11`)
-  on 3 pins of one flop output, which the touch-up could not find by name
-  (`runs/signoff_11.rst`). With the lookup fixed (commit 68ef7bf), the
-  rebuild `signoff_12` passes. The empty build of commit 264e2b5
-  (`signoff_13`, 4 h 14 min to the GDS) failed on routing, DRC and LVS,
-  all from one wire: the first slew touch-up buffered the flop driving
-  `u_coef_interp/issue_word[1]`, the touch-up's global route gave the new
-  net a met5 guide across the coefficient SRAM, and the detailed router,
-  with met5 closed to signals, left it 478 um on met1 through the macro. Every other check of the command passed; the
-  own checks missed idle power and the trunk rule as before
-  (`runs/signoff_13.rst`).
+- Skew and insertion at ss: 0.699 and 3.721 ns against 0.6 and 3.5 ns in
+  `signoff_15`, with the kit's max rules at ss. The latest arrival is at
+  the coefficient SRAM's capture registers in the south-east corner, at the
+  far end of the trunk from the `clk` pin. The tree was built and judged on
+  the platform's single pattern model, which read 0.630 and 3.481 ns on the
+  route stage of `signoff_14` where the max rules read 0.685 and 3.704 ns.
+  tt and ff are met.
+- Trunks below met4: 155 of 481 clock trunk nets in `signoff_15` (106 of 365
+  in `signoff_13`; 108 of 470 after the trunk pass of `signoff_14`) have
+  wire on met1 to met3 more than 5 um from a pin. The trunk pass leaves
+  about a hundred, where the windows of clock cells that stand close
+  together let a trunk through, and the signal and ECO routes reroute
+  trunks they find in violation with the lower layers open. Holding the
+  trunks as special nets crashes the router, and passes that routed the
+  faulty trunks again stalled (`runs/trunks.rst`).
+- Idle power 15.9% against 15% (`runs/idle_power.rst`): about 400
+  scattered ungated registers need 30 groups, 65 leaves and 38 balancing
+  buffers that toggle while the stream is stalled. Not splitting their
+  leaves gave 15.7% at the clock-tree stage but 160 clock pins over 135 ps
+  at tt; larger groups and buffer leaves gained nothing. Data-driven clock
+  gates on a branch `data-gating`, which did not land and is not in this
+  repository, read 12.7% at the clock-tree stage with 200 registers, and
+  14.2% extracted at the route stage with 134 (build `dg15`); that build
+  was stopped with two signal nets shorted through the coefficient SRAM,
+  the crossing that the signal routes now route round the macro. No whole
+  run has judged data-driven gates.
+- No single run from an empty build folder has passed. `signoff_14`
+  (synthesis to sign-off from an empty build, 12 threads) failed only on 12
+  slew pins of one scan-enable branch net; `signoff_15` rebuilt its
+  touch-up steps with the touch-up's fix and passes the command. Earlier,
+  `signoff_13` failed on one wire through the coefficient SRAM and
+  `signoff_9` on 7 slew pins.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -166,24 +191,30 @@ Open:
 
 Known weaknesses:
 
-- The hold margin in shift mode at ff is 5.4 ps in `signoff_12` and 0.95 ps
-  in `signoff_13` (3.7 ps in `signoff_8`; `scan_in[4]` into its chain's
-  first register).
-- A net that the final stage routes again (a touch-up's buffer) can get a
-  met5 guide across an SRAM from the touch-up's global route, although
-  that route gives signals met1 to met4 and met5 no capacity did not
-  change it; met5 is closed to signals, so the detailed router leaves a
-  short through the macro, and no step of the final stage stops on a short
-  against a macro (`signoff_13`).
-- The antenna rounds' own global route can give a signal net a met5 guide
-  over an SRAM, where met5 is closed to signals (a short through the
-  coefficient SRAM in `eco_5`); the route of faulty nets on the ECO's guides
-  mends such a net, but the guide itself is not prevented. About 200 signal
-  nets carry met5 guides at the route stage, which the router keeps off met5.
+- The worst hold margin at ff is 14.9 ps in `signoff_15` (into
+  `u_cordic_vector/s15_side[2]`, both modes). The scan inputs, whose path to
+  their chains' first registers read 0.95 to 5.4 ps in shift mode in
+  `signoff_8` to `signoff_13`, now enter through delay cells that the ECO
+  puts in place of their port buffers, since the ECO's hold repair times
+  only mode func.
+- The global router gives signal nets met5 guides while the clock layers
+  reach met5, and derates neither met5's capacity nor a blockage on it. Only
+  the nets whose guides cross a macro's interior are routed again (five at
+  the global-route stage, two after the ECO and one after the first
+  touch-up in `signoff_14`); about 200 other signal nets keep met5 guides,
+  which the router keeps off met5.
 - The final stage reads slew on its own extraction three times (after the
   ECO's route and after each touch-up's antenna rounds), but not after the
-  rounds of the third touch-up; a net that those rounds lengthen past
-  0.75 ns at ss is seen only by sign-off.
+  rounds of the third touch-up, and a cell that a touch-up changes in its
+  later passes is judged on the old wire. `signoff_14` failed on such a
+  buffer (a buf_8 at 0.888 ns on a scan-enable branch); a buffer of the
+  largest size now gets its far loads split off instead, but a net that
+  the third touch-up's route or rounds lengthen past 0.75 ns at ss is still
+  seen only by sign-off.
+- At half rate the core takes at most one more beat after `m_axis_tready`
+  falls, so the bench's stalls timed 2 or 3 cycles before a start of
+  subframe's handshake hold that pixel off until they end; the points that
+  stall it in stage 1 start from 1 cycle before the handshake.
 - The ECO and the slew touch-up share about ten lines (the search for a
   stronger cell of the same function); the pin lookup by the timer's names
   is one procedure for both since commit 264e2b5.
