@@ -201,8 +201,9 @@ Known weaknesses:
   reach met5, and derates neither met5's capacity nor a blockage on it. Only
   the nets whose guides cross a macro's interior are routed again (five at
   the global-route stage, two after the ECO and one after the first
-  touch-up in `signoff_14`); about 200 other signal nets keep met5 guides,
-  which the router keeps off met5.
+  touch-up in `signoff_14`). Other signal nets keep their met5 guides (about
+  200 at the route stage of earlier builds; not counted in `signoff_14`),
+  and the router keeps them off met5.
 - The final stage reads slew on its own extraction three times (after the
   ECO's route and after each touch-up's antenna rounds), but not after the
   rounds of the third touch-up, and a cell that a touch-up changes in its
@@ -251,9 +252,12 @@ Known weaknesses:
   mode does).
 - Ten registers that synthesis removed as constants are listed under
   `[[retimed]]`, so what they feed rests on sign-off's random runs.
-- The equivalence check leaves 52 of 17,498 compare points to 20,000 random
-  cycles rather than a proof (the command's own note in `signoff_3` and
-  `signoff_8`).
+- The equivalence check leaves 51 of 17,504 compare points to 20,000 random
+  cycles rather than a proof (the command's own note in `signoff_15`; 52 of
+  17,498 in `signoff_3` and `signoff_8`).
+- The idle-power check extracts with the platform's single pattern model
+  at tt, whose total wire capacitance on the route stage of `signoff_14`
+  was 3.2% above that of the kit's nominal rules (411.3 against 398.5 pF).
 
 There is no flat-timing script: the design is one flat level.
 
