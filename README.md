@@ -71,10 +71,10 @@ holds it while the output stalls, and the reads of a frequency wait while
 such a swap is held. A later RTL change needs a reason from a report, a
 review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit ad40f50; the
-commits after it change the slew touch-up, records, documents and this
-file) printed `ci: 6 passed, 0 failed` in 15 minutes, with sign-off's
-coverage and mutants checks among its steps.
+CI (`.ci/run` on a fresh clone with an empty HOME, commit e59c099; the
+commits after it change only this file) printed `ci: 6 passed, 0 failed`
+in 16 minutes, with sign-off's coverage and mutants checks among its
+steps.
 
 Closed:
 
