@@ -64,6 +64,8 @@ SRAM-pin flop check passed on the final netlist, and gating passed (92.6%,
 Idle power read 15.9% of full load (5.479 of 34.502 mW standard-cell
 power) and the compliance report 155 of 481 trunk nets below met4 beyond
 pin access, both failing as in ``signoff_14`` (15.9%, 154 of 481).
+``make views`` and ``make check-views`` passed. ``make signoff`` exited 1
+for the three own checks that failed.
 
 Figures
 -------

@@ -23,7 +23,7 @@ and make rebuilt the final stage's touch-up steps after the touch-up's
 change; `signoff_14` itself failed only on 12 slew pins of one net
 (`runs/signoff_14.rst`). The project's own checks pass on the same database
 for scan, the four-state simulation and the SRAM-pin flops (both on the
-final netlist) and the gated share, and miss on three targets: idle power
+final netlist), the gated share and the views, and miss on three targets: idle power
 (15.9% of full load against 15%), the clock-trunk layer rule (155 of 481 trunk nets with met1 to met3 wire beyond pin access) and skew and
 insertion at ss (0.699 and 3.721 ns against 0.6 and 3.5 ns), now that the
 clock tree check extracts each corner with its own rules. So the
