@@ -439,7 +439,9 @@ first pixels use the right rows.
 
 ``s_axis_tready`` stays low after reset until the resident words are loaded.
 When a pixel with TLAST is accepted and the next line's word 0 is not yet held
-(after a line of ``n`` < 8 pixels, for up to ``8 - n`` cycles),
+(after a line of ``n`` < 8 pixels, for up to ``8 - n`` cycles if
+``m_axis_tready`` has been high from the ``clk`` edge before the one that
+accepted the line's first pixel),
 ``s_axis_tready`` is low in the next cycle and stays low until it is. The
 decision uses the accepted TLAST itself, not a registered copy.
 
@@ -494,8 +496,9 @@ from that bank in every Horner stage. The other bank takes the next set.
 An interpolation never completes sooner than 6 cycles after its start (the
 ``clk`` edge at which the core takes a reading, which comes before ``temp_ack``
 rises, or the packet's last beat). When no configuration write is accepted, it
-completes within ``2 (D >> 1) + 8`` cycles of the later of its start and the
-pipeline's ``(2 D + 14)``\ th advance after the last swap of each frequency.
+completes by the later of two edges: ``2 (D >> 1) + 9`` cycles after its start,
+and ``2 (D >> 1) + 8`` cycles after the pipeline's ``(2 D + 15)``\ th advance
+after the handshake of the last start of subframe that swapped each frequency.
 The pipeline advances at every edge at which ``m_axis_tready`` is high and was
 high at the two edges before. So with ``m_axis_tready`` high, a reading taken
 64 cycles before a start of subframe is in use for that subframe.
