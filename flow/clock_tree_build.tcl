@@ -397,17 +397,19 @@ proc build_clock_tree {port} {
 # GATES AT THE TAPS
 # Each clock gate and its middle cell move to the tap that feeds them, so
 # that the long wire to the flops lies below the gate and stops with it.
-# The middle cell is sized again for its new load. Groups that were moved up
-# the tree stay at their flops, since they set the insertion delay.
+# The middle cell is sized again for its new load. Where each stood before
+# is kept, for groups that are later moved up the tree.
 proc gates_to_taps {} {
-  global tree_groups tree_middle_sizes tree_advanced
+  global tree_groups tree_middle_sizes tree_home
   set db [ord::get_db]
+  set tree_home [dict create]
   set moved 0
   foreach group $tree_groups {
     lassign $group name driver leaves middle leaf_points leaf_load
-    if {[$driver findITerm GCLK] eq "NULL" || $name in $tree_advanced} {
+    if {[$driver findITerm GCLK] eq "NULL"} {
       continue
     }
+    dict set tree_home $name [list [$driver getLocation] [$middle getLocation] [[$middle getMaster] getName]]
     set tap [net_driver [[$driver findITerm CLK] getNet]]
     lassign [$tap getLocation] x y
     foreach inst [list $driver $middle] {
@@ -449,37 +451,108 @@ proc driver_input {driver} {
   return $input
 }
 
-# Groups that end within the advance of the latest one are moved two
-# inverters up the tree, which keeps their polarity and saves about two
-# stage delays, so that heavy groups do not set the insertion delay.
-proc advance_groups {} {
-  global tree_groups tree_advance tree_advanced
-  set tree_advanced {}
-  set_propagated_clock [all_clocks]
+# The latest groups move two inverters up the tree, which keeps their
+# polarity and saves about two stage delays, so that heavy groups do not set
+# the insertion delay. A moved group's gate and middle cell go back beside
+# its flops, since the long wire from the upper node then carries the
+# group's clock without two stages. Groups are taken in the order of their
+# arrivals with every gate beside its flops, which ranks them by their own
+# load. The extra load on an upper node slows every group below it, so with
+# the gates at their taps the first tree_advance_limit groups in that order
+# move one at a time, the latest arrival is read after each move, and the
+# moves after the lowest latest arrival are undone. A move that makes the
+# latest arrival later is kept until then, since the groups that share its
+# upper node may move next: taken alone, each move that did not lower the
+# latest arrival undone at once, the moves stopped at 3.583 ns and 3.634 ns
+# on two placements where the prefix reached 3.525 ns and 3.428 ns.
+proc group_arrivals {} {
+  global tree_groups
   estimate_parasitics -placement
   set arrivals {}
   foreach group $tree_groups {
-    lappend arrivals [group_arrival [lindex $group 2]]
+    lappend arrivals [list [group_arrival [lindex $group 2]] [lindex $group 0]]
   }
-  set latest [tcl::mathfunc::max {*}$arrivals]
-  set moved 0
-  foreach group $tree_groups arrival $arrivals {
-    if {$arrival < $latest - $tree_advance} {
+  return [lsort -real -decreasing -index 0 $arrivals]
+}
+
+proc advance_group {group} {
+  global tree_home
+  set db [ord::get_db]
+  lassign $group name driver leaves middle
+  set input [driver_input $driver]
+  set tap [net_driver [$input getNet]]
+  set node [net_driver [[input_pin $tap] getNet]]
+  if {$node eq "NULL" || [regexp {inv} [[$tap getMaster] getName]] != [regexp {inv} [[$node getMaster] getName]]} {
+    return ""
+  }
+  set undo [list $group [$input getNet]]
+  $input disconnect
+  $input connect [[input_pin $node] getNet]
+  if {[dict exists $tree_home $name]} {
+    lappend undo [$driver getLocation] [$middle getLocation] [[$middle getMaster] getName]
+    lassign [dict get $tree_home $name] driver_home middle_home home_master
+    $driver setLocation {*}$driver_home
+    $middle setLocation {*}$middle_home
+    $middle swapMaster [$db findMaster $home_master]
+  }
+  return $undo
+}
+
+proc undo_advance {undo} {
+  set db [ord::get_db]
+  lassign $undo group old_net driver_at middle_at middle_master
+  lassign $group name driver leaves middle
+  set input [driver_input $driver]
+  $input disconnect
+  $input connect $old_net
+  if {$driver_at ne ""} {
+    $driver setLocation {*}$driver_at
+    $middle setLocation {*}$middle_at
+    $middle swapMaster [$db findMaster $middle_master]
+  }
+}
+
+proc advance_groups {order} {
+  global tree_groups tree_advanced tree_advance_limit
+  set tree_advanced {}
+  set by_name [dict create]
+  foreach group $tree_groups {
+    dict set by_name [lindex $group 0] $group
+  }
+  set_propagated_clock [all_clocks]
+  set first [lindex [group_arrivals] 0 0]
+  set best $first
+  set best_count 0
+  set latests {}
+  set stack {}
+  set tried 0
+  foreach entry $order {
+    if {[incr tried] > $tree_advance_limit} {
+      break
+    }
+    set name [lindex $entry 1]
+    set undo [advance_group [dict get $by_name $name]]
+    if {$undo eq ""} {
       continue
     }
-    set input [driver_input [lindex $group 1]]
-    set tap [net_driver [$input getNet]]
-    set node [net_driver [[input_pin $tap] getNet]]
-    if {$node eq "NULL" || [regexp {inv} [[$tap getMaster] getName]] != [regexp {inv} [[$node getMaster] getName]]} {
-      continue
+    lappend stack $undo
+    lappend tree_advanced $name
+    set latest [lindex [group_arrivals] 0 0]
+    lappend latests [format %.3f $latest]
+    if {$latest < $best} {
+      set best $latest
+      set best_count [llength $stack]
     }
-    set net [[input_pin $node] getNet]
-    $input disconnect
-    $input connect $net
-    lappend tree_advanced [lindex $group 0]
-    incr moved
   }
-  return $moved
+  while {[llength $stack] > $best_count} {
+    undo_advance [lindex $stack end]
+    set stack [lrange $stack 0 end-1]
+    set tree_advanced [lrange $tree_advanced 0 end-1]
+  }
+  set latest [lindex [group_arrivals] 0 0]
+  puts [format "clk advance: latest %.3f ns with every gate at its tap; after each move: %s; %d kept, latest %.3f ns" \
+    $first [join $latests " "] [llength $tree_advanced] $latest]
+  return [llength $tree_advanced]
 }
 
 # Groups that end early get buffers between their driver and the middle

@@ -56,17 +56,20 @@ set_padding
 puts "clk sink groups: [build_clock_tree clk]"
 
 # CLK BALANCING
-# Arrivals come from the kit's default clock wire (met3), the model that the
-# clock tree check reads. The heaviest groups move two inverters up, the
-# other gates move to their taps, and groups that end early get buffers
-# below their gate until every group ends within the window below the
-# latest.
-set tree_advance   0.25
+# Arrivals come from the kit's default clock wire (met3). The gates move to
+# their taps, the groups that end latest with their gates beside their flops
+# move two inverters up, as many as lower the latest arrival most, and
+# groups that end early
+# get buffers below their gate until every group ends within the window
+# below the latest.
+set tree_advance_limit 24
 set tree_pad_master clkbuf_4
 set tree_pad_delay 0.28
 set tree_window    0.3
-puts "clk groups moved up: [advance_groups]"
+set_propagated_clock [all_clocks]
+set tree_order [group_arrivals]
 puts "clk gates moved to their taps: [gates_to_taps]"
+puts "clk groups moved up: [advance_groups $tree_order]"
 puts "clk balancing (target, pads): [balance_clock_tree]"
 
 # CLK_TEMP TREE
