@@ -65,11 +65,8 @@ to `runs/signoff_15.rst` hold the tool's lines and the causes;
 ## Status
 
 The RTL was frozen at commit e39ace7 and changed once since, at commit
-46bcda3, on a failing bench run: the coefficient bank control now decides a
-start of subframe's bank swap in the pixel's first cycle in stage 1 and
-holds it while the output stalls, and the reads of a frequency wait while
-such a swap is held. A later RTL change needs a reason from a report, a
-review or a failing test.
+46bcda3, in the coefficient bank control (below), on a failing bench run. A
+later RTL change needs a reason from a report, a review or a failing test.
 
 CI (`.ci/run` on a fresh clone with an empty HOME, commit e59c099; the
 commits after it change only this file) printed `ci: 6 passed, 0 failed`
@@ -83,13 +80,15 @@ Closed:
 - The RTL at full size. The bench passes all twelve runs on the RTL and, in
   sign-off's gatesim, on the synthesized and the routed netlist from three
   random starts and from all ones. Coverage and mutants pass in CI.
-- A reading taken while the output stalls no longer replaces the set that a
+- Coefficient bank control: a start of subframe decides its bank swap in
+  the pixel's first cycle in stage 1 and holds that decision while the
+  output stalls, and the reads of that frequency wait while such a swap is
+  held, so a reading taken during a stall never replaces the set that the
   start of subframe took. The temperature run checks every output beat
-  against the model at 408 points (stalls of 10 to 300 cycles timed from
+  against the model at 408 points: stalls of 10 to 300 cycles timed from
   3 cycles before to 8 after the start of subframe's handshake, a reading
   3 or 10 cycles after it, and the next start of subframe of each
-  frequency); on the bank control before commit 46bcda3 it fails at 46
-  points.
+  frequency.
 - The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
   placement, an own clock tree (`runs/cts_tree.rst`), clock trunks routed
   first and alone, signal routing with met5 closed to signals, antenna
