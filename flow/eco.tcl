@@ -58,6 +58,190 @@ foreach net [$block getNets] {
   dict set net_pins [$net getName] [llength [$net getITerms]]
 }
 
+# CLOCK BALANCE ON THE ROUTED WIRE
+# The tree was balanced on placement estimates, and groups of the routed
+# clk tree ended up to 0.28 ns later (the coefficient SRAM's groups in the
+# south-east) or 0.15 ns sooner (the ungated groups among others) than they
+# read there (signoff_15 against the tree stage of signoff_14), which put
+# skew and insertion at ss over their limits. On the extraction at
+# ss, which is the clock tree check's at that corner, groups that end after
+# the late goal lose balancing buffers, and then groups that start before
+# the skew goal below the new latest arrival gain buffers, as many as fit
+# under it. The SDC's late derate is divided out. The nets that change
+# lose their wire and are routed with the ECO's.
+proc balance_arrival {pin} {
+  global clock_derate
+  return [expr {[get_property $pin arrival_max_rise] / $clock_derate}]
+}
+
+proc balance_cell_pin {inst output} {
+  foreach iterm [$inst getITerms] {
+    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# The timer's pin of a tree cell, whose name has no escapes.
+proc balance_pin {iterm} {
+  return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+
+proc balance_groups {} {
+  set block [ord::get_db_block]
+  set groups {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(clk_.*)_middle$} [$inst getName] -> name]} {
+      continue
+    }
+    set middle_input [balance_cell_pin $inst 0]
+    set late -1e30
+    set early 1e30
+    foreach iterm [[[balance_cell_pin $inst 1] getNet] getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      # Antenna diodes on the middle net have no output.
+      set leaf_iterm [balance_cell_pin [$iterm getInst] 1]
+      if {$leaf_iterm eq "NULL"} {
+        continue
+      }
+      set leaf_output [balance_pin $leaf_iterm]
+      foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction==input"] {
+        set arrival [balance_arrival $pin]
+        set late [expr {max($late, $arrival)}]
+        set early [expr {min($early, $arrival)}]
+      }
+    }
+    if {$late < 0} {
+      continue
+    }
+    # Balancing buffers from the middle cell up, with each one's stage delay.
+    set pads {}
+    set iterm $middle_input
+    while {1} {
+      set driver NULL
+      foreach other [[$iterm getNet] getITerms] {
+        if {[$other isOutputSignal]} {
+          set driver [$other getInst]
+        }
+      }
+      if {$driver eq "NULL" || ![regexp {_pad_\d+$} [$driver getName]]} {
+        break
+      }
+      set input [balance_cell_pin $driver 0]
+      lappend pads [list $driver [expr {[balance_arrival [balance_pin $iterm]] - [balance_arrival [balance_pin $input]]}]]
+      set iterm $input
+    }
+    lappend groups [dict create name $name middle $inst late $late early $early pads $pads]
+  }
+  return $groups
+}
+
+proc remove_pad {pad} {
+  set input [balance_cell_pin $pad 0]
+  set output [balance_cell_pin $pad 1]
+  set input_net [$input getNet]
+  set output_net [$output getNet]
+  set loads {}
+  foreach iterm [$output_net getITerms] {
+    if {[$iterm isInputSignal]} {
+      lappend loads $iterm
+    }
+  }
+  foreach iterm $loads {
+    $iterm disconnect
+  }
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $output_net
+  foreach iterm $loads {
+    $iterm connect $input_net
+  }
+  if {[$input_net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$input_net getWire]
+  }
+}
+
+proc add_pad {middle master index} {
+  set block [ord::get_db_block]
+  set input [balance_cell_pin $middle 0]
+  set net [$input getNet]
+  set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$middle getName]_pad_eco$index]
+  $pad setLocation {*}[$middle getLocation]
+  $pad setPlacementStatus PLACED
+  set pad_net [odb::dbNet_create $block [$pad getName]_net]
+  $pad_net setSigType CLOCK
+  $input disconnect
+  [balance_cell_pin $pad 0] connect $net
+  [balance_cell_pin $pad 1] connect $pad_net
+  $input connect $pad_net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+
+set clock_derate 1.05
+set balance_late_goal 3.4
+set balance_skew_goal 0.52
+set balance_pad_master sky130_fd_sc_hd__clkbuf_4
+set balance_pad_delay 0.39
+set groups [balance_groups]
+set latest [tcl::mathfunc::max {*}[lmap group $groups {dict get $group late}]]
+set earliest [tcl::mathfunc::min {*}[lmap group $groups {dict get $group early}]]
+puts [format "clock balance: %d groups, latest %.3f ns, earliest %.3f ns, skew %.3f ns at ss on the route's extraction" \
+  [llength $groups] $latest $earliest [expr {$latest - $earliest}]]
+# A group without balancing buffers cannot end sooner, so the late goal is
+# never below the latest of those.
+set goal $balance_late_goal
+foreach group $groups {
+  if {![llength [dict get $group pads]]} {
+    set goal [expr {max($goal, [dict get $group late])}]
+  }
+}
+set removed 0
+set predicted {}
+foreach group $groups {
+  set late [dict get $group late]
+  set early [dict get $group early]
+  foreach entry [dict get $group pads] {
+    if {$late <= $goal} {
+      break
+    }
+    lassign $entry pad delay
+    puts [format "clock balance: %s ends at %.3f ns, %s (%.3f ns) removed" [dict get $group name] $late [$pad getName] $delay]
+    remove_pad $pad
+    set late [expr {$late - $delay}]
+    set early [expr {$early - $delay}]
+    incr removed
+  }
+  lappend predicted [dict replace $group late $late early $early]
+}
+set latest [tcl::mathfunc::max {*}[lmap group $predicted {dict get $group late}]]
+set floor [expr {$latest - $balance_skew_goal}]
+set added 0
+foreach group $predicted {
+  set late [dict get $group late]
+  set early [dict get $group early]
+  set count 0
+  while {$early + $count * $balance_pad_delay < $floor && $late + ($count + 1) * $balance_pad_delay <= $latest} {
+    incr count
+  }
+  for {set i 1} {$i <= $count} {incr i} {
+    add_pad [dict get $group middle] $balance_pad_master $i
+    incr added
+  }
+  if {$count} {
+    puts [format "clock balance: %s starts at %.3f ns, %d buffers added" [dict get $group name] $early $count]
+  }
+}
+set earliest [tcl::mathfunc::min {*}[lmap group $predicted {dict get $group early}]]
+puts [format "clock balance: late goal %.3f ns, %d buffers removed, %d added; predicted latest %.3f ns, earliest before the added buffers %.3f ns" \
+  $goal $removed $added $latest $earliest]
+
+# A removed buffer may be on the clock-slew step's list.
+set upsized [lmap name $upsized {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
+
 remove_fillers
 # Every port that switches gets a buffer: sign-off found 26 inputs (resets,
 # stream data, two scan inputs) that met logic directly, and the hold miss
