@@ -133,7 +133,7 @@ the timing model at ss is 0.043 pF on ``clk`` and 0.023 pF on ``clk_temp``.
 
 The chip's tree should balance the block's ``clk`` pin against the insertion
 below. Insertion is the latest arrival of the rising ``clk`` edge at any of
-the 5,273 ``clk`` flops and 14 macro clock pins. Skew and insertion come from
+the 5,275 ``clk`` flops and 14 macro clock pins. Skew and insertion come from
 the project's own clock tree check on the routed database, extracted
 separately at each corner with that corner's rules and without derates. The mean arrivals, against which the port budgets
 are set, come from sign-off's clocks check.
@@ -147,25 +147,27 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 3.721 ns
-     - 0.699 ns
-     - 3.320 ns
-     - 1.488 ns
+     - 3.564 ns
+     - 0.622 ns
+     - 3.184 ns
+     - 1.491 ns
    * - tt_025C_1v80
-     - 2.072 ns
-     - 0.352 ns
-     - 1.869 ns
-     - 0.808 ns
+     - 2.008 ns
+     - 0.330 ns
+     - 1.796 ns
+     - 0.817 ns
    * - ff_n40C_1v95
-     - 1.402 ns
+     - 1.369 ns
      - 0.229 ns
-     - 1.275 ns
-     - 0.540 ns
+     - 1.224 ns
+     - 0.548 ns
 
-The figures are those of run ``signoff_15``. Modes func and shift give the
-same figures. The specification's limits are 0.6 ns of skew and 3.5 ns of
-insertion at every corner, so skew and insertion at ss_100C_1v60 are
-missed, and the chip's tree must allow for them.
+The figures are those of run ``signoff_16`` (commit 6a20317), which passed
+the sign-off command. Modes func and shift give the same figures. The
+specification's limits are 0.6 ns of skew and 3.5 ns of insertion at every
+corner: tt_025C_1v80 and ff_n40C_1v95 meet them, and ss_100C_1v60 misses
+both, so the clock tree is not signed off at ss and the chip's tree must
+allow for 3.564 ns of insertion and 0.622 ns of skew there.
 
 The hand-off timing models are written from the routed parasitics, one
 corner a session, and their clock-tree paths are compared with the routed
@@ -374,18 +376,24 @@ Estimates and what was not checked
 Open items
 ----------
 
-These misses of ``signoff_8`` bear on integration. Their causes are in the
-run record *Sign-off run signoff_8* and in the open items of the project's
-notes.
+These misses bear on integration. They are those of ``signoff_8``, on which
+the rest of these notes rest, and of ``signoff_16``, the latest run, whose
+figures the clock table gives. Their causes are in the run records
+*Sign-off run signoff_8* and *Sign-off run signoff_16* and in the open
+items of the project's notes.
 
-- Idle standard-cell power is 15.7% of full load against 15%.
-- 106 of 365 clock trunk nets have wire on met1 to met3 beyond pin access;
-  this is inside the abstract's blockage and does not touch the chip.
-- Hold in mode shift at ff holds by 3.7 ps only, from ``scan_in[4]`` to the
-  first register of its chain, with the budget's minimum input delay of
-  0 ns; the chip's scan path into that pin must not arrive earlier.
+- Idle standard-cell power is 15.7% of full load against 15% in
+  ``signoff_8`` and 15.8% in ``signoff_16``.
+- 106 of 365 clock trunk nets in ``signoff_8`` and 123 of 394 in
+  ``signoff_16`` have wire on met1 to met3 beyond pin access; this is inside
+  the abstract's blockage and does not touch the chip.
+- Hold in mode shift at ff holds by 3.7 ps only in ``signoff_8``, from
+  ``scan_in[4]`` to the first register of its chain, with the budget's
+  minimum input delay of 0 ns; the chip's scan path into that pin must not
+  arrive earlier. In ``signoff_16`` the scan inputs enter through delay
+  cells and the worst hold margin at ff is 29.5 ps, elsewhere.
 - Skew and insertion at ss_100C_1v60 are over the limits when each corner
-  is extracted with its own rules: 0.699 and 3.721 ns in ``signoff_15``
-  (see the clock table). The database of ``signoff_8`` was measured only
-  with the single pattern model (0.531 and 3.167 ns at ss) and was not
-  measured again.
+  is extracted with its own rules: 0.622 and 3.564 ns in ``signoff_16``
+  (see the clock table; 0.699 and 3.721 ns in ``signoff_15``). The database
+  of ``signoff_8`` was measured only with the single pattern model (0.531
+  and 3.167 ns at ss) and was not measured again.

@@ -104,3 +104,69 @@ Not checked in these trials: routed and extracted parasitics, and the rule
 that trunks above pin access lie on met4 and met5; both are judged on the
 final database. Balancing reads the check's met3 wire estimate, since that is
 what the check reads before extraction. Idle power still misses 15%.
+
+Which groups move up
+--------------------
+
+Until commit d79b5e7 a group moved two inverters up when it ended within
+0.25 ns of the latest group, read once with every gate beside its flops.
+Trials on the placed databases, each the clock tree stage's tree build and
+balancing alone (no timing repair), read on placement parasitics with the
+met3 estimate; a probe script printed each group's arrival:
+
+.. list-table::
+   :header-rows: 1
+
+   * - trial
+     - placement
+     - rule
+     - groups moved
+     - latest before balancing
+     - buffers
+   * - ``tree_old_13``
+     - RTL and scripts of 264e2b5 (as ``signoff_13``)
+     - one window on the first arrivals
+     - 16
+     - 3.466 ns
+     - 69
+   * - ``tree_old_14``
+     - RTL of 46bcda3 (as ``signoff_14``, same at 8 and 12 threads)
+     - one window on the first arrivals
+     - 1
+     - 3.663 ns
+     - 182
+   * - ``tree_rounds``
+     - as ``tree_old_14``
+     - the window set again after a lone outlier
+     - 17
+     - 3.692 ns
+     -
+   * - ``tree_each_undone``
+     - as ``tree_old_14`` / ``tree_old_13``
+     - one group at a time, a move that makes the latest arrival later undone at once
+     - 6 / 1
+     - 3.583 / 3.634 ns
+     - 123 / 168
+   * - ``tree_rounds_after_taps``
+     - as ``tree_old_14`` / ``tree_old_13``
+     - gates at their taps first, then rounds by the window, a round undone if it gains under 0.05 ns
+     - 1 / 0
+     - 3.663 / 3.656 ns
+     -
+   * - ``tree_prefix``
+     - as ``tree_old_14`` / ``tree_old_13``
+     - the first 24 groups in order, kept up to the lowest latest arrival (kept)
+     - 9 / 20
+     - 3.525 / 3.428 ns
+     - 95 (in ``signoff_16``) /
+
+On the placement of 46bcda3 one group, ``u_iq_former``'s product gate,
+ended 0.34 ns after every other (4.069 ns against 3.733 ns with every gate
+beside its flops), so the old rule moved it alone and balanced the rest to
+3.663 ns with 182 buffers; on the placement of 264e2b5 the heavy groups
+ended together and 16 moved. A moved group adds its long wire to the upper
+node two levels above its tap, which slows every group below that node:
+in ``tree_rounds`` the grid SRAMs' groups under the nodes of two moved
+ungated groups became the latest. The kept rule therefore reads the latest
+arrival after each move; stopping at the first move that made it later gave
+the figures of ``tree_each_undone``. The blank cells were not read.

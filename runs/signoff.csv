@@ -5,16 +5,16 @@ depth_cal,bench_latency_cycles,22
 depth_cal,bench_load_end_ns,361638
 depth_cal,bench_load_start_ns,31438
 depth_cal,bench_pixels_per_kcycle,1000
-depth_cal,cell_area_um2,442092
+depth_cal,cell_area_um2,441376
 depth_cal,core_area_um2,5.12636e+06
 depth_cal,die_area_um2,5.22741e+06
 depth_cal,excepted_endpoints,1559
 depth_cal,exceptions,16
-depth_cal,hold_slack_ns,0.014948
+depth_cal,hold_slack_ns,0.029515
 depth_cal,max_delays_ns,52.5
 depth_cal,period_ns,12.5
-depth_cal,power_mw,99.1648
-depth_cal,setup_slack_ns,0.75647
+depth_cal,power_mw,99.023
+depth_cal,setup_slack_ns,0.692895
 depth_cal,synth_cells,50813
-depth_cal,timed_endpoints,23250
-depth_cal,wire_length_um,2.33838e+06
+depth_cal,timed_endpoints,23248
+depth_cal,wire_length_um,2.33127e+06
