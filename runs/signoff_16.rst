@@ -91,7 +91,10 @@ flops). Three own checks failed:
    idle power: FAIL, idle 5.4343 mW is 15.8% of full load 34.3591 mW (at most 15%)
    compliance: FAIL, violations: trunks 123, padding 0, bands 0, signals 0, report build/checks/compliance.rpt
 
-Shift mode gave the same clock figures as func.
+Shift mode gave the same clock figures as func. ``make views`` and ``make
+check-views`` passed (every hand-off SDC's worst slacks equal sign-off's to
+0.1 ps). ``make signoff`` exited with an error for the three own checks
+that failed; the whole run took 2 h 37 min (14:58 to 17:35).
 
 Why the tree still misses at ss
 -------------------------------
@@ -124,9 +127,15 @@ not take insertion below 3.498 ns on the route's wire, and the middle split
 that followed it moved that group's latest pin to 3.564 ns (its earliest
 fell to 3.399 ns). The earliest groups ended 0.05 to 0.07 ns sooner on the
 final wire than on the route's. The balance reads only the route's
-extraction, before the split and the touch-ups. Not tried: a balance on
-the extraction after the ECO's route, and moving a group without buffers
-up the tree on the routed database.
+extraction, before the split and the touch-ups. Read by the same rule on
+the final database's extraction (with the twins' leaves counted, which the
+ECO's step does not need since it runs before the split), a balance would
+remove no buffer, since the latest group has none, and would add 24, to
+groups that start before 3.044 ns, several of them ungated clusters: a
+predicted skew of 0.52 ns at 3.564 ns of insertion, bought with more
+buffers that toggle in idle. That was a reading only; no layout was
+changed. Not tried: a balance on the extraction after the ECO's route,
+and moving a group without buffers up the tree on the routed database.
 
 Idle power is 15.8% against 15.9% in ``signoff_15`` and 15.7% in
 ``signoff_8`` to ``signoff_13``; the balance added three buffers to

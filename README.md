@@ -23,8 +23,8 @@ every corner, slew, capacitance, clocks and IR clean
 fast-forwarded to 6a20317 while the route stage ran; the only flow file
 that changed is the final stage's `flow/eco.tcl`, which make read after the
 change. The project's own checks pass on the same database for scan, the
-four-state simulation and the SRAM-pin flops (both on the final netlist)
-and the gated share, and miss on three targets: skew and insertion at ss
+four-state simulation and the SRAM-pin flops (both on the final netlist),
+the gated share and the hand-off views, and miss on three targets: skew and insertion at ss
 (0.622 and 3.564 ns against 0.6 and 3.5 ns, with the kit's max rules), idle
 power (15.8% of full load against 15%) and the clock-trunk layer rule (123
 of 394 trunk nets with met1 to met3 wire beyond pin access). So the
