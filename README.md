@@ -101,14 +101,13 @@ Closed:
   the antenna buffer found nothing to do; they stay in the flow as guards
   for the faults that earlier builds from the same scripts showed, and no
   script or patch of an ECO or metal change serves one layout only.
-- The clock tree since `signoff_14`: the repair of the bank control changed
-  the placement, one group then ended 0.34 ns after all others, and the
-  old rule moved only that group up the tree, so balancing padded every
-  group to 3.663 ns with 182 buffers. Groups now move up one at a time
-  while the latest arrival read after each move falls (3.525 ns, 95
-  buffers, `runs/cts_tree.rst`), and the ECO removes or adds balancing
-  buffers on the route's extraction. Skew and insertion at ss went from
-  0.699 / 3.721 ns (`signoff_15`) to 0.622 / 3.564 ns (`signoff_16`).
+- Clock tree balancing: with every gate at its tap, the groups that end
+  latest move two inverters up one at a time, and the moves are kept up to
+  the lowest latest arrival read after each (9 groups, 3.525 ns and 95
+  balancing buffers in `signoff_16`; `runs/cts_tree.rst`); the ECO then
+  removes or adds balancing buffers on the route's extraction at ss. Skew
+  and insertion at ss are 0.622 / 3.564 ns in `signoff_16`, against
+  0.699 / 3.721 ns in `signoff_15`.
 - Sign-off: `signoff_8`, `signoff_12`, `signoff_15` and `signoff_16` (from a
   new checkout) passed all 29 checks that apply (lock, design,
   size, structure, bench, equiv, crossings, placement, antenna, coverage,
