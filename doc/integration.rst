@@ -147,27 +147,29 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 3.564 ns
-     - 0.622 ns
-     - 3.184 ns
-     - 1.491 ns
+     - 3.575 ns
+     - 0.598 ns
+     - 3.189 ns
+     - 1.490 ns
    * - tt_025C_1v80
-     - 2.008 ns
-     - 0.330 ns
-     - 1.796 ns
-     - 0.817 ns
+     - 2.016 ns
+     - 0.342 ns
+     - 1.799 ns
+     - 0.816 ns
    * - ff_n40C_1v95
-     - 1.369 ns
-     - 0.229 ns
-     - 1.224 ns
+     - 1.376 ns
+     - 0.237 ns
+     - 1.227 ns
      - 0.548 ns
 
-The figures are those of run ``signoff_16`` (commit 6a20317), which passed
+The figures are those of run ``signoff_17`` (commit 0a36123), which passed
 the sign-off command. Modes func and shift give the same figures. The
 specification's limits are 0.6 ns of skew and 3.5 ns of insertion at every
-corner: tt_025C_1v80 and ff_n40C_1v95 meet them, and ss_100C_1v60 misses
-both, so the clock tree is not signed off at ss and the chip's tree must
-allow for 3.564 ns of insertion and 0.622 ns of skew there.
+corner: tt_025C_1v80 and ff_n40C_1v95 meet both, and ss_100C_1v60 meets
+skew by 2 ps and misses insertion, so the clock tree is not signed off at
+ss and the chip's tree must allow for 3.575 ns of insertion there. A build
+from the same files, ``signoff_16``, read 3.564 ns and 0.622 ns at ss, so
+the chip should allow for the larger of each.
 
 The hand-off timing models are written from the routed parasitics, one
 corner a session, and their clock-tree paths are compared with the routed
@@ -377,23 +379,24 @@ Open items
 ----------
 
 These misses bear on integration. They are those of ``signoff_8``, on which
-the rest of these notes rest, and of ``signoff_16``, the latest run, whose
+the rest of these notes rest, and of ``signoff_17``, the latest run, whose
 figures the clock table gives. Their causes are in the run records
-*Sign-off run signoff_8* and *Sign-off run signoff_16* and in the open
-items of the project's notes.
+*Sign-off run signoff_8*, *Sign-off run signoff_16* and *Sign-off run
+signoff_17* and in the open items of the project's notes.
 
 - Idle standard-cell power is 15.7% of full load against 15% in
-  ``signoff_8`` and 15.8% in ``signoff_16``.
-- 106 of 365 clock trunk nets in ``signoff_8`` and 123 of 394 in
-  ``signoff_16`` have wire on met1 to met3 beyond pin access; this is inside
+  ``signoff_8`` and 15.8% in ``signoff_17``.
+- 106 of 365 clock trunk nets in ``signoff_8`` and 134 of 400 in
+  ``signoff_17`` have wire on met1 to met3 beyond pin access; this is inside
   the abstract's blockage and does not touch the chip.
 - Hold in mode shift at ff holds by 3.7 ps only in ``signoff_8``, from
   ``scan_in[4]`` to the first register of its chain, with the budget's
   minimum input delay of 0 ns; the chip's scan path into that pin must not
-  arrive earlier. In ``signoff_16`` the scan inputs enter through delay
-  cells and the worst hold margin at ff is 29.5 ps, elsewhere.
-- Skew and insertion at ss_100C_1v60 are over the limits when each corner
-  is extracted with its own rules: 0.622 and 3.564 ns in ``signoff_16``
-  (see the clock table; 0.699 and 3.721 ns in ``signoff_15``). The database
+  arrive earlier. In ``signoff_17`` the scan inputs enter through delay
+  cells and the worst hold margin at ff is 23.1 ps, elsewhere.
+- Insertion at ss_100C_1v60 is over its limit when each corner is extracted
+  with its own rules: 3.575 ns in ``signoff_17``, with 0.598 ns of skew
+  (see the clock table; 3.564 and 0.622 ns in ``signoff_16``, 3.721 and
+  0.699 ns in ``signoff_15``). The database
   of ``signoff_8`` was measured only with the single pattern model (0.531
   and 3.167 ns at ss) and was not measured again.

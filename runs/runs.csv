@@ -54,3 +54,4 @@ route_14a,dc0a106,3,route (trunk pass 1149 violations with about 390 trunk short
 signoff_14,ad40f50,3,whole sign-off from an empty build with the route stage at e6be031 (FAIL: electrical only; 12 slew pins on one scan-enable branch net at ss; 28 passed; own: clock tree at max rules idle power and trunks miss),,,0.73,,0.015,0,0,5227410,signoff_14.rst
 signoff_15,133c63b,3,whole sign-off on signoff_14's build with the touch-up steps rebuilt (SIGNOFF PASS; 29 passed; own: clock tree at ss with max rules idle power 15.9% and trunks 155 of 481 miss),,47,0.76,,0.015,0,0,5227413,signoff_15.rst
 signoff_16,6a20317,3,whole sign-off from a new checkout with an empty build folder (SIGNOFF PASS; 29 passed; own: clock tree at ss 0.622/3.564 ns idle power 15.8% and trunks 123 of 394 miss),,,0.69,,0.030,0,0,5227413,signoff_16.rst
+signoff_17,0a36123,3,whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF PASS; 29 passed; own: insertion at ss 3.575 ns with skew 0.598 ns idle power 15.8% and trunks 134 of 400 miss),,47,0.83,,0.023,0,0,5227413,signoff_17.rst
