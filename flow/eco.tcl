@@ -191,6 +191,76 @@ set latest [tcl::mathfunc::max {*}[lmap group $groups {dict get $group late}]]
 set earliest [tcl::mathfunc::min {*}[lmap group $groups {dict get $group early}]]
 puts [format "clock balance: %d groups, latest %.3f ns, earliest %.3f ns, skew %.3f ns at ss on the route's extraction" \
   [llength $groups] $latest $earliest [expr {$latest - $earliest}]]
+
+# A group without balancing buffers that ends after the late goal cannot be
+# brought in by removing one. Its gate, or an ungated group's driver, moves
+# two inverters up the tree, as the tree stage moves its latest groups: the
+# clock input leaves its tap's net for the net that drives the tap's own
+# driver, which keeps the polarity and saves two stage delays. The saving
+# is read on this extraction as the arrival at the moved input less the
+# arrival at the upper driver's input, without the new wire to the upper
+# net, and the group's ends are predicted with it. Both nets lose their
+# wire and are routed with the ECO's.
+proc balance_net_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+
+proc balance_advance {group} {
+  set middle [dict get $group middle]
+  set driver [balance_net_driver [[balance_cell_pin $middle 0] getNet]]
+  if {$driver eq "NULL"} {
+    return ""
+  }
+  set input [$driver findITerm CLK]
+  if {$input eq "NULL"} {
+    set input [balance_cell_pin $driver 0]
+  }
+  set old_net [$input getNet]
+  set tap [balance_net_driver $old_net]
+  if {$tap eq "NULL"} {
+    return ""
+  }
+  set node [balance_net_driver [[balance_cell_pin $tap 0] getNet]]
+  if {$node eq "NULL" || [regexp {inv} [[$tap getMaster] getName]] != [regexp {inv} [[$node getMaster] getName]]} {
+    return ""
+  }
+  set node_input [balance_cell_pin $node 0]
+  set new_net [$node_input getNet]
+  set saving [expr {[balance_arrival [balance_pin $input]] - [balance_arrival [balance_pin $node_input]]}]
+  $input disconnect
+  $input connect $new_net
+  foreach net [list $old_net $new_net] {
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  return [list [$driver getName] [$tap getName] [$node getName] $saving]
+}
+
+set advanced 0
+set moved_groups {}
+foreach group $groups {
+  if {![llength [dict get $group pads]] && [dict get $group late] > $balance_late_goal} {
+    set move [balance_advance $group]
+    if {$move ne ""} {
+      lassign $move driver tap node saving
+      puts [format "clock advance: %s ends at %.3f ns; %s moves from %s's net to %s's input net, %.3f ns sooner" \
+        [dict get $group name] [dict get $group late] $driver $tap $node $saving]
+      set group [dict replace $group late [expr {[dict get $group late] - $saving}] \
+        early [expr {[dict get $group early] - $saving}]]
+      incr advanced
+    }
+  }
+  lappend moved_groups $group
+}
+set groups $moved_groups
+puts "clock advance: $advanced groups moved up the tree"
+
 # A group without balancing buffers cannot end sooner, so the late goal is
 # never below the latest of those.
 set goal $balance_late_goal
@@ -214,11 +284,39 @@ foreach group $groups {
     set late [expr {$late - $delay}]
     set early [expr {$early - $delay}]
     incr removed
+    set group [dict replace $group pads [lrange [dict get $group pads] 1 end]]
   }
   lappend predicted [dict replace $group late $late early $early]
 }
 set latest [tcl::mathfunc::max {*}[lmap group $predicted {dict get $group late}]]
 set floor [expr {$latest - $balance_skew_goal}]
+# The ungated groups' balancing buffers toggle while the stream is stalled
+# and count in idle power: where the moves and removals above leave room,
+# an ungated group gives up buffers, from its middle cell up, as long as
+# its predicted start stays at or above the skew goal below the predicted
+# latest arrival.
+set relieved 0
+set predicted [lmap group $predicted {
+  if {[regexp {^clk_ungated_} [dict get $group name]]} {
+    set late [dict get $group late]
+    set early [dict get $group early]
+    set kept {}
+    foreach entry [dict get $group pads] {
+      lassign $entry pad delay
+      if {![llength $kept] && $early - $delay >= $floor} {
+        puts [format "clock balance: %s starts at %.3f ns, %s (%.3f ns) removed" [dict get $group name] $early [$pad getName] $delay]
+        remove_pad $pad
+        set late [expr {$late - $delay}]
+        set early [expr {$early - $delay}]
+        incr relieved
+      } else {
+        lappend kept $entry
+      }
+    }
+    set group [dict replace $group late $late early $early pads $kept]
+  }
+  set group
+}]
 set added 0
 foreach group $predicted {
   set late [dict get $group late]
@@ -236,8 +334,8 @@ foreach group $predicted {
   }
 }
 set earliest [tcl::mathfunc::min {*}[lmap group $predicted {dict get $group early}]]
-puts [format "clock balance: late goal %.3f ns, %d buffers removed, %d added; predicted latest %.3f ns, earliest before the added buffers %.3f ns" \
-  $goal $removed $added $latest $earliest]
+puts [format "clock balance: late goal %.3f ns, %d buffers removed from late groups and %d from ungated groups, %d added; predicted latest %.3f ns, earliest before the added buffers %.3f ns" \
+  $goal $removed $relieved $added $latest $earliest]
 
 # A removed buffer may be on the clock-slew step's list.
 set upsized [lmap name $upsized {expr {[$block findInst $name] ne "NULL" ? $name : [continue]}}]
