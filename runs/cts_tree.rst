@@ -170,3 +170,82 @@ in ``tree_rounds`` the grid SRAMs' groups under the nodes of two moved
 ungated groups became the latest. The kept rule therefore reads the latest
 arrival after each move; stopping at the first move that made it later gave
 the figures of ``tree_each_undone``. The blank cells were not read.
+
+Moves and removals on the routed wire
+-------------------------------------
+
+The tree stage judges its moves on placement estimates. On the route
+stage of ``signoff_17`` the groups ended up to 0.27 ns later than those
+estimates (``u_out_format``'s output gate, 3.659 against 3.391 ns at ss
+without derates, and the coefficient words' gates in the south-east) and
+up to 0.07 ns sooner (ungated clusters). Three gates without balancing
+buffers then ended after the ECO's late goal of 3.4 ns, and the balance,
+which can only remove buffers, took the latest of them (``u_delay_grid``'s
+stage-2 gate, 3.524 ns) as its goal.
+
+Since commit 3b17ed7 the ECO moves such gates two inverters up the tree on
+the routed database before it balances, and then takes buffers off
+ungated groups where their predicted start stays within 0.52 ns of the
+predicted latest arrival. Trial ``eco_move`` reran the final stage on a
+copy of the ``signoff_17`` build with the move and without the ungated
+removal, and trial ``eco_move_ungated`` with both (commit 3b17ed7's
+``flow/eco.tcl``); ``signoff_18`` is the whole run from a new checkout of
+that commit. The figures come from ``make check-clock-tree``,
+``check-idle-power`` and ``check-compliance`` on each final database.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff_17``
+     - ``eco_move``
+     - ``eco_move_ungated``
+     - ``signoff_18``
+   * - gates moved on the routed wire
+     - 0
+     - 3
+     - 3
+     - 3
+   * - balancing buffers removed from late groups / from ungated groups / added
+     - 2 / 0 / 10
+     - 5 / 0 / 0
+     - 5 / 6 / 0
+     - 4 / 4 / 0
+   * - latest arrival predicted by the balance at ss
+     - 3.524 ns
+     - 3.354 ns
+     - 3.354 ns
+     - 3.385 ns
+   * - insertion / skew at ss, max rules
+     - 3.575 / 0.598 ns
+     - 3.363 / 0.504 ns
+     - 3.370 / 0.512 ns
+     - 3.368 / 0.521 ns
+   * - insertion / skew at tt, nominal rules
+     - 2.016 / 0.342 ns
+     - 1.902 / 0.278 ns
+     - 1.910 / 0.283 ns
+     - 1.913 / 0.303 ns
+   * - insertion / skew at ff, min rules
+     - 1.376 / 0.237 ns
+     - 1.309 / 0.216 ns
+     - 1.306 / 0.213 ns
+     - 1.307 / 0.221 ns
+   * - idle power
+     - 15.8% (5.450 of 34.389 mW)
+     - 15.8% (5.421 of 34.407 mW)
+     - 15.7% (5.395 of 34.373 mW)
+     - 15.7% (5.396 of 34.371 mW)
+   * - trunk nets below met4 beyond pin access
+     - 134 of 400
+     - 131 of 387
+     - 130 of 381
+     - 129 of 384
+
+The moved gates are ``u_delay_grid``'s stage-2 gate and ``u_cordic_vector``
+gates 13 and 11 in all three, 0.420 to 0.453 ns sooner each by the
+balance's reading. A reading of the idle window's power per cell on
+``eco_move`` gave the 34 balancing buffers of ungated groups 0.248 mW in
+all: about 14 uW each on the clusters of 24 flops and 4 to 7 uW on the
+SRAM pins' groups. Sign-off's timing was read on ``signoff_18`` only
+(``runs/signoff_18.rst``); the two trials were not signed off.

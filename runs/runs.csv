@@ -30,13 +30,13 @@ eco_met4,15174ac,3,ECO (stopped at DRT-0155; not kept),,,,,,,,,signoff_2.rst
 route_3,734877b,3,route (trunk pass; signal pass; 4 antenna rounds; fill),,,0.38,0.00,0.05,0,2,,trunks.rst
 eco_3,7620145,3,ECO (stopped: fill's placement check DPL-0033 on ten resized leaf drivers),,,0.62,,0.04,,2,,trunks.rst
 route_4,cb90cb7,3,route (trunk pass; signal pass; 2 antenna rounds; fill),,,0.82,0.00,0.05,0,0,,route_4.rst
-signoff_3,7bf9e86,3,whole sign-off (FAIL: slack, electrical open; antenna, drc, clocks only stale pending rows),,,1.21,,-0.03,0,0,5230770,signoff_3.rst
+signoff_3,7bf9e86,3,"whole sign-off (FAIL: slack, electrical open; antenna, drc, clocks only stale pending rows)",,,1.21,,-0.03,0,0,5230770,signoff_3.rst
 eco_4,fa27820,3,ECO (stopped: DRT-1231 in the first antenna round; after the retry five nets unrouted at fill),,,0.82,,0.05,,0,,eco_4.rst
-release_1.0,6405287,3,release run on the signoff_3 build (SIGNOFF FAIL: slack, electrical; 28 passed),,,1.21,,-0.03,0,0,5230770,release_1.0.rst
-signoff_4,7a2328a,3,whole sign-off (FAIL: routing, lvs, parasitics on one open net; electrical open; hold met),,,1.00,,0.01,0,0,5230774,signoff_4.rst
+release_1.0,6405287,3,"release run on the signoff_3 build (SIGNOFF FAIL: slack, electrical; 28 passed)",,,1.21,,-0.03,0,0,5230770,release_1.0.rst
+signoff_4,7a2328a,3,"whole sign-off (FAIL: routing, lvs, parasitics on one open net; electrical open; hold met)",,,1.00,,0.01,0,0,5230774,signoff_4.rst
 eco_5,c98597a,3,ECO with the slew-margin pass (incremental global route overflow allowed; one short over the coefficient SRAM routed again on the ECO's guides),,,,,,1722,0,,eco_5.rst
 signoff_5,c98597a,3,whole sign-off (FAIL: electrical only; 28 passed; walker nets detoured),,,1.00,,0.006,0,0,5230774,signoff_5.rst
-signoff_6,1595657,3,whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed),,,0.99,,0.005,0,0,5230774,signoff_6.rst
+signoff_6,1595657,3,"whole sign-off (FAIL: electrical only, 62 slew pins at ss; 28 passed)",,,0.99,,0.005,0,0,5230774,signoff_6.rst
 signoff_7,6e04b81,3,sign-off on the first slew touch-up (stopped before DRC; FAIL: antenna 1 net and 2 slew pins at ss),,,,,,0,0,5230774,signoff_7.rst
 signoff_8,dacfbed,3,whole sign-off on the second slew touch-up and antenna buffer (SIGNOFF PASS; 29 passed; own: idle power and trunks miss),,46.6,0.99,,0.004,0,0,5230774,signoff_8.rst
 release_1.1,dacfbed,3,release run on the signoff_8 build (SIGNOFF PASS; 30 passed),,46.6,0.99,,0.004,0,0,5230774,release_1.1.rst
@@ -55,3 +55,6 @@ signoff_14,ad40f50,3,whole sign-off from an empty build with the route stage at 
 signoff_15,133c63b,3,whole sign-off on signoff_14's build with the touch-up steps rebuilt (SIGNOFF PASS; 29 passed; own: clock tree at ss with max rules idle power 15.9% and trunks 155 of 481 miss),,47,0.76,,0.015,0,0,5227413,signoff_15.rst
 signoff_16,6a20317,3,whole sign-off from a new checkout with an empty build folder (SIGNOFF PASS; 29 passed; own: clock tree at ss 0.622/3.564 ns idle power 15.8% and trunks 123 of 394 miss),,,0.69,,0.030,0,0,5227413,signoff_16.rst
 signoff_17,0a36123,3,whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF PASS; 29 passed; own: insertion at ss 3.575 ns with skew 0.598 ns idle power 15.8% and trunks 134 of 400 miss),,47,0.83,,0.023,0,0,5227413,signoff_17.rst
+eco_move,3b17ed7,3,final stage on a copy of signoff_17's build with the routed-wire moves and without the ungated removal (own: clock tree 0.504/3.363 ns at ss met; idle power 15.8%; trunks 131 of 387),,47,,,,,,5227413,cts_tree.rst
+eco_move_ungated,3b17ed7,3,final stage on a copy of signoff_17's build with commit 3b17ed7's ECO (own: clock tree 0.512/3.370 ns at ss met; idle power 15.7%; trunks 130 of 381),,47,,,,,,5227413,cts_tree.rst
+signoff_18,3b17ed7,3,whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF PASS; 29 passed; own: clock tree 0.521/3.368 ns at ss met; idle power 15.7% and trunks 129 of 384 miss),,47,0.57,,0.074,0,0,5227413,signoff_18.rst

@@ -12,59 +12,58 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_17` (commit 0a36123).
+The picture is the routed design of run `signoff_18` (commit 3b17ed7).
 
-**The sign-off command passes; three own targets are missed.** Run
-`signoff_17` (commit 0a36123) built every stage from synthesis to GDS in a
+**The sign-off command passes; two own targets are missed.** Run
+`signoff_18` (commit 3b17ed7) built every stage from synthesis to GDS in a
 new checkout with an empty build folder, with no change during the run,
 and ended in `SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS, antenna,
 timing in both modes at every corner, slew, capacitance, clocks and IR
-clean (`runs/signoff_17.rst`). The project's own checks pass on the same
+clean (`runs/signoff_18.rst`). The project's own checks pass on the same
 database for scan, the four-state simulation and the SRAM-pin flops (both
-on the final netlist), the gated share and the hand-off views, and miss on
-three targets: insertion at ss (3.575 ns against 3.5 ns, with the kit's max
-rules; skew there is 0.598 ns against 0.6 ns), idle power (15.8% of full
-load against 15%) and the clock-trunk layer rule (134 of 400 trunk nets
-with met1 to met3 wire beyond pin access). So the specification's targets
-are not all met, and the design is not signed off as a whole. Release 1.1
-is the earlier passing run `signoff_8`.
+on the final netlist), the gated share, the clock tree's skew and
+insertion at every corner (0.521 / 3.368 ns at ss with the kit's max
+rules, against 0.6 / 3.5 ns) and the hand-off views, and miss on two
+targets: idle power (15.7% of full load against 15%) and the clock-trunk
+layer rule (129 of 384 trunk nets with met1 to met3 wire beyond pin
+access). So the specification's targets are not all met, and the design is
+not signed off as a whole. Release 1.1 is the earlier passing run
+`signoff_8`.
 
-The same flow also passed the command in `signoff_16` (0.622 / 3.564 ns of
-skew and insertion at ss, 15.8%, 123 of 394 trunk nets;
-`runs/signoff_16.rst`), whose checkout moved from commit d79b5e7 to
-6a20317 during its route stage. The two builds differ from the placement
-stage's mirroring on, although their files and thread count are the same.
+Builds from the same files at the same thread count do not repeat exactly:
+`signoff_16`, `signoff_17` and `signoff_18` differ from the placement
+stage's mirroring on (below).
 
 ## Targets and results
 
-Figures come from run `signoff_17` (commit 0a36123) unless the row says
+Figures come from run `signoff_18` (commit 3b17ed7) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through
 them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.832 ns (both modes, three corners, extracted, 5% OCV) | `signoff_17` | met |
-| hold | 0 ns | +0.0231 ns at ff in both modes (into `u_cordic_vector/s15_amp[4]`); +0.324 ns at ss | `signoff_17` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_17` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_17` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_17` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_16`, `signoff_17` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_17` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.598 / 3.575 ns at ss (max rules), 0.342 / 2.016 at tt (nom), 0.237 / 1.376 at ff (min) | `make check-clock-tree` in `signoff_17` | insertion missed at ss |
-| clock pin slew at tt (sign-off) | 150 ps | 125.6 ps; the command's clocks check passed, 16 of 16 items | `signoff_17` | met |
-| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst 0.572 ns at ss), no unbuffered port (electrical 19 of 19 items) | `signoff_17` | met |
-| antenna | clean | 0 nets | `signoff_17` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) on VDD, 0.27% on VSS | `signoff_17` | met |
-| idle power | 15% of full load | 15.8% (5.450 of 34.389 mW standard-cell power) | `make check-idle-power` in `signoff_17` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_17` | met |
-| manufacturability rules | zero violations | trunks 134 of 400 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_17` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 16 min, LVS 9 min) | `signoff_17` | met |
-| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_17` | met |
-| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_17`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_17`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.568 ns (both modes, three corners, extracted, 5% OCV) | `signoff_18` | met |
+| hold | 0 ns | +0.0742 ns at ff in both modes (into `u_phase_offset/total[0][34]`); +0.358 ns at ss | `signoff_18` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_18` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_18` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_18` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_18` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_18` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.521 / 3.368 ns at ss (max rules), 0.303 / 1.913 at tt (nom), 0.221 / 1.307 at ff (min) | `make check-clock-tree` in `signoff_18` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 126.8 ps; the command's clocks check passed, 16 of 16 items | `signoff_18` | met |
+| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst 0.574 ns at ss), no unbuffered port (electrical 19 of 19 items) | `signoff_18` | met |
+| antenna | clean | 0 nets | `signoff_18` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) on VDD, 0.27% on VSS | `signoff_18` | met |
+| idle power | 15% of full load | 15.7% (5.396 of 34.371 mW standard-cell power) | `make check-idle-power` in `signoff_18` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_18` | met |
+| manufacturability rules | zero violations | trunks 129 of 384 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_18` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 16 min, LVS 9 min) | `signoff_18` | met |
+| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_18` | met |
+| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_18`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_18`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_17.rst` hold the tool's lines and the causes;
+to `runs/signoff_18.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -73,10 +72,10 @@ The RTL was frozen at commit e39ace7 and changed once since, at commit
 46bcda3, in the coefficient bank control (below), on a failing bench run. A
 later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 6a20317; the
+CI (`.ci/run` on a fresh clone with an empty HOME, commit 3b17ed7; the
 commits after it change only this file, the documents, the run records
-and the pending list) printed `ci: 6 passed, 0 failed` in 12 minutes, with sign-off's
-coverage and mutants checks among its steps.
+and the pending list) printed `ci: 6 passed, 0 failed` in 10 minutes, with
+sign-off's coverage and mutants checks among its steps.
 
 Closed:
 
@@ -101,20 +100,28 @@ Closed:
   the clock tree on the routed wire, a route of nets left with a fault on
   the ECO's own guides, three slew touch-ups on a new extraction, a buffer
   beside each macro input still over the antenna ratio, and the GDS. In
-  `signoff_16` and `signoff_17` the route of faulty nets, the route of
+  `signoff_16` to `signoff_18` the route of faulty nets, the route of
   nets left open and the antenna buffer found nothing to do; they stay in the flow as guards
   for the faults that earlier builds from the same scripts showed, and no
   script or patch of an ECO or metal change serves one layout only.
-- Clock tree balancing: with every gate at its tap, the groups that end
-  latest move two inverters up one at a time, and the moves are kept up to
-  the lowest latest arrival read after each (9 groups, 3.525 ns and 95
-  balancing buffers in `signoff_16` and `signoff_17`; `runs/cts_tree.rst`);
-  the ECO then removes or adds balancing buffers on the route's extraction
-  at ss. Skew and insertion at ss are 0.598 / 3.575 ns in `signoff_17` and
-  0.622 / 3.564 ns in `signoff_16`, against 0.699 / 3.721 ns in
-  `signoff_15`.
-- Sign-off: `signoff_8`, `signoff_12`, `signoff_15`, `signoff_16` and
-  `signoff_17` (both from a new checkout) passed all 29 checks that apply
+- Clock tree skew and insertion at every corner, extracted with each
+  corner's own rules: 0.521 / 3.368 ns at ss, 0.303 / 1.913 ns at tt and
+  0.221 / 1.307 ns at ff in `signoff_18`, against 0.6 / 3.5 ns. With every
+  gate at its tap, the tree stage moves the groups that end latest two
+  inverters up one at a time and keeps the moves up to the lowest latest
+  arrival read after each (9 groups, 3.525 ns and 95 balancing buffers in
+  `signoff_16` to `signoff_18`; `runs/cts_tree.rst`). On the route's
+  extraction at ss the ECO then moves each gate without balancing buffers
+  that ends after 3.4 ns two inverters up as well (three in `signoff_18`,
+  0.42 to 0.45 ns sooner each), removes buffers from groups that still end
+  after that goal, takes buffers off ungated groups whose start stays
+  within 0.52 ns of the predicted latest arrival, and adds buffers to
+  groups that start before it (4, 4 and 0 in `signoff_18`). Without the
+  ECO's moves, `signoff_17` read 0.598 / 3.575 ns at ss and `signoff_16`
+  0.622 / 3.564 ns.
+- Sign-off: `signoff_8`, `signoff_12`, `signoff_15`, `signoff_16`,
+  `signoff_17` and `signoff_18` (the last three from a new checkout)
+  passed all 29 checks that apply
   (lock, design,
   size, structure, bench, equiv, crossings, placement, antenna, coverage,
   grid, gatesim, parasitics, electrical, corners, slack, macros, power,
@@ -129,13 +136,13 @@ Closed:
   `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
   `signoff_8`, 7 and 3 again from an empty build, 0 in `signoff_12`
   once the touch-up found flop outputs by name, 12 on one net in
-  `signoff_14` and 0 in `signoff_15` to `signoff_17` once a buffer of the
+  `signoff_14` and 0 in `signoff_15` to `signoff_18` once a buffer of the
   largest size got its far loads split off.
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
   `signoff_8` and +5.4 ps in `signoff_12`, and with a delay cell in place
-  of that buffer the worst hold path at ff is elsewhere (+23.1 ps in
-  `signoff_17`). The shift SDC's two waivers (the temperature reading register
+  of that buffer the worst hold path at ff is elsewhere (+74.2 ps in
+  `signoff_18`, +23.1 ps in `signoff_17`). The shift SDC's two waivers (the temperature reading register
   and the request synchronizer's first stage) were in force in every whole
   run, and each keeps its written reason.
 - The open reset net of `signoff_4`: nets that a pin-access retry takes the
@@ -170,33 +177,26 @@ Closed:
 
 Open:
 
-- Insertion at ss: 3.575 ns against 3.5 ns in `signoff_17` (3.564 ns in
-  `signoff_16`), with the kit's max rules at ss; skew at ss is 0.598 ns
-  against 0.6 ns there (0.622 ns in `signoff_16`), and tt and ff are met.
-  The latest group, `u_delay_grid`'s stage-2 gate (258 flops), has no
-  balancing buffer, so the ECO's balance takes it as its late goal (3.524
-  ns in `signoff_17`, 3.498 ns in `signoff_16`, on the route's
-  extraction), and the ECO's split of that group's middle inverter for the
-  clock-pin slew at tt then makes it later (3.564 ns on the final wire of
-  `signoff_16`). The balance reads only the route's extraction
-  (`runs/signoff_16.rst`, `runs/signoff_17.rst`). Not tried: a balance on
-  the extraction after the ECO's route, and moving a group without
-  buffers up the tree on the routed database.
-- Trunks below met4: 134 of 400 clock trunk nets in `signoff_17` (123 of
-  394 in `signoff_16`; 106 of 365 in `signoff_13`, the best; 155 of 481 in
-  `signoff_15`; 80 of 383 after the trunk pass of `signoff_17`) have wire
-  on met1 to met3 more than 5 um from a pin. The trunk pass leaves about
+- Trunks below met4: 129 of 384 clock trunk nets in `signoff_18` (134 of
+  400 in `signoff_17`, 123 of 394 in `signoff_16`; 106 of 365 in
+  `signoff_13`, the best; 155 of 481 in `signoff_15`; 80 of 383 after the
+  trunk pass of `signoff_18`) have wire on met1 to met3 more than 5 um from
+  a pin; the eleven nets that the report lists first are outputs of
+  clock gates round the coefficient SRAM, with runs of 0.2 to 14 um on
+  met1 to met3. The trunk pass leaves about
   seventy to eighty, where the windows of clock cells that stand close
   together let a trunk through, and the signal and final-stage routes
   reroute trunks they find in violation with the lower layers open.
   Holding the trunks as special nets crashes the router, and passes that
   routed the faulty trunks again stalled (`runs/trunks.rst`).
-- Idle power 15.8% against 15% in `signoff_17` and `signoff_16` (15.7% in
-  `signoff_8` to `signoff_13`, the best; 15.9% in `signoff_15`;
-  `runs/idle_power.rst`): about 400 scattered ungated registers need 30
-  groups, 65 leaves and their balancing buffers, which toggle while the
-  stream is stalled, and the ECO's clock balance added buffers to nine
-  ungated clusters in `signoff_17` (three in `signoff_16`). Not splitting
+- Idle power 15.7% against 15% in `signoff_18` (5.396 of 34.371 mW,
+  15.70%; 15.68% in `signoff_8`, the best; 15.8% in `signoff_16` and
+  `signoff_17`, 15.9% in `signoff_15`; `runs/idle_power.rst`): about 400
+  scattered ungated registers need 30 groups, 65 leaves and their
+  balancing buffers, which toggle while the stream is stalled. The ECO's
+  clock balance added buffers to nine ungated clusters in `signoff_17`; in
+  `signoff_18` it added none and took one off each of four SRAM pins'
+  groups, and 30 balancing buffers of ungated groups remain. Not splitting
   their leaves gave 15.7% at the clock-tree stage but 160 clock pins over
   135 ps at tt; larger groups and buffer leaves gained nothing.
   Data-driven clock gates on a branch `data-gating`, which did not land and
@@ -205,14 +205,14 @@ Open:
   `dg15`); that build was stopped with two signal nets shorted through the
   coefficient SRAM, the crossing that the signal routes now route round the
   macro. No whole run has judged data-driven gates.
-- Builds do not repeat exactly. `signoff_16` and `signoff_17` read the same
-  files at twelve threads and built the same netlist, floorplan and global
-  placement, but the placement stage's `optimize_mirroring` left 0.9 um
-  more HPWL in one of them, and from there on the trunk pass (71 and 80
-  trunks below met4), the route stage's tree at ss (0.696 / 3.590 and
-  0.770 / 3.659 ns of skew and latest arrival) and every figure after it
-  differ. A figure near its limit, such as the skew at ss, can pass in one
-  build and fail in the next.
+- Builds do not repeat exactly. `signoff_16`, `signoff_17` and
+  `signoff_18` read the same synthesis and placement files at twelve
+  threads and built the same netlist, floorplan and global placement, but
+  the placement stage's `optimize_mirroring` left 1,762,450.3, 1,762,449.4
+  and 1,762,451.7 um of HPWL, and from there on the trunk pass (71, 80 and
+  80 trunks below met4), the route stage's tree at ss (latest arrival
+  3.590, 3.659 and 3.643 ns) and every figure after it differ. A figure
+  near its limit can pass in one build and fail in the next.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -220,8 +220,9 @@ Open:
 
 Known weaknesses:
 
-- The worst hold margin at ff is 23.1 ps in `signoff_17` (into
-  `u_cordic_vector/s15_amp[4]`, both modes). The scan inputs, whose path to
+- The worst hold margin at ff is 74.2 ps in `signoff_18` (into the scan
+  input of `u_phase_offset/total[0][34]`, both modes; 23.1 ps in
+  `signoff_17`). The scan inputs, whose path to
   their chains' first registers read 0.95 to 5.4 ps in shift mode in
   `signoff_8` to `signoff_13`, now enter through delay cells that the ECO
   puts in place of their port buffers, since the ECO's hold repair times
@@ -229,8 +230,8 @@ Known weaknesses:
 - The global router gives signal nets met5 guides while the clock layers
   reach met5, and derates neither met5's capacity nor a blockage on it. Only
   the nets whose guides cross a macro's interior are routed again (five at
-  the route stage, three after the ECO and one after the first touch-up in
-  `signoff_17`). Other signal nets
+  the route stage, two after the ECO and none after the touch-ups in
+  `signoff_18`). Other signal nets
   keep their met5 guides (about 200 at the route stage of earlier builds;
   not counted since), and the router keeps them off met5.
 - The final stage reads slew on its own extraction three times (after the
@@ -241,14 +242,16 @@ Known weaknesses:
   largest size now gets its far loads split off instead, but a net that
   the third touch-up's route or rounds lengthen past 0.75 ns at ss is still
   seen only by sign-off.
-- The ECO's clock balance reads the route's extraction only. Its goals
-  (3.4 ns late, 0.52 ns of skew) leave 0.1 and 0.08 ns for the changes
-  after it, and in `signoff_16` the middle split and the touch-ups took
-  more (the latest group moved from 3.498 to 3.564 ns; 0.52 ns of skew
-  predicted became 0.622). It finds a group's
-  leaves on its middle inverter's own net, so it must run before the
-  middle split, as it does. A buffer that it adds to an ungated cluster
-  toggles in idle, and it added ten in `signoff_17`.
+- The ECO's clock balance reads the route's extraction only, and predicts
+  a moved gate's group from the arrivals at the two nets without the new
+  wire to the upper net. Its goals (3.4 ns late, 0.52 ns of skew) leave 0.1
+  and 0.08 ns for the changes after it; in `signoff_16` the middle split
+  and the touch-ups took more (3.498 to 3.564 ns), and in `signoff_18` the
+  prediction of 3.385 ns became 3.368 ns. It finds a group's leaves on its
+  middle inverter's own net, so it must run before the middle split, as it
+  does. A buffer that it adds to an ungated cluster toggles in idle. The
+  moves on the routed wire were tried on two route databases, those of
+  `signoff_17` and `signoff_18`, which moved the same three gates.
 - The rule that moves groups up the tree is judged on placement estimates
   with the met3 wire model, which read the groups of `signoff_16`'s route
   stage up to 0.19 ns early and 0.21 ns late against their max-rules
