@@ -262,7 +262,9 @@ Known weaknesses:
   stall it in stage 1 start from 1 cycle before the handshake.
 - The ECO and the slew touch-up share about ten lines (the search for a
   stronger cell of the same function); the pin lookup by the timer's names
-  is one procedure for both since commit 264e2b5.
+  is one procedure for both since commit 264e2b5. The ECO's search for a
+  net's driver (`balance_net_driver`) repeats the tree stage's `net_driver`
+  in ten lines, since the ECO does not read the tree stage's script.
 - The global-route stage places antenna diodes without legalizing them with
   padding; the route stage relies on its first antenna round to do it
   (three such faults after the signal pass of `route_4`, none after the
