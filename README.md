@@ -183,7 +183,13 @@ Open:
   trunk pass of `signoff_18`) have wire on met1 to met3 more than 5 um from
   a pin; the eleven nets that the report lists first are outputs of
   clock gates round the coefficient SRAM, with runs of 0.2 to 14 um on
-  met1 to met3. The trunk pass leaves about
+  met1 to met3. In `signoff_18` the trunk pass left 80, the route stage's
+  database 117 and the final database 129 (the compliance script run on
+  both databases with its list of violations unbounded): of the 16 nets
+  that the final stage added, 11 are the nets of the five middle inverters
+  that it splits and their twins, 2 the upper nets that its moves changed
+  and 3 gate outputs, two of them on groups whose balancing buffer it
+  removed; 4 nets that it routed again came out clean. The trunk pass leaves about
   seventy to eighty, where the windows of clock cells that stand close
   together let a trunk through, and the signal and final-stage routes
   reroute trunks they find in violation with the lower layers open.
