@@ -184,10 +184,41 @@ proc split_by_load {items limit load_limit} {
 
 # LEAVES AND MIDDLE STAGE
 # Every sink group (the flops of one clock gate, or a cluster of ungated
-# flops and SRAM clock pins) gets the same two stages below its driver: one
-# middle cell beside the driver and one leaf cell per cluster of sinks. The
-# driver is then placed at the centre of its leaves. The group's record keeps
-# its leaves, middle cell and leaf load for balancing.
+# flops and SRAM clock pins) gets the same two stages below its driver: a
+# middle stage beside the driver and one leaf cell per cluster of sinks. The
+# driver is then placed at the centre of its leaves. A middle inverter that
+# drove 11 to 17 leaves spread over its group left them 0.40 to 0.46 ns of
+# input slew at tt on the routed wire, which the ECO mended by splitting
+# the middle there, so that the new nets were routed with met1 to met3 open
+# (signoff_18). A group with more than tree_middle_leaves leaves now splits
+# them here into parts of at most tree_part_leaves, cut along the longer
+# side of the leaves' spread, and each part gets a middle cell of its own
+# on the same input: the first is the group's middle, the others its twins. The group's record keeps its
+# leaves, middle cells and each part's leaf points and load for balancing.
+proc middle_parts {leaf_items} {
+  global tree_middle_leaves tree_part_leaves
+  set count [llength $leaf_items]
+  if {$count <= $tree_middle_leaves} {
+    return [list $leaf_items]
+  }
+  set parts [expr {($count + $tree_part_leaves - 1) / $tree_part_leaves}]
+  set xs [lsort -integer [lmap item $leaf_items {lindex $item 0 0}]]
+  set ys [lsort -integer [lmap item $leaf_items {lindex $item 0 1}]]
+  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
+  set sorted [lsort -integer -index [list 0 $axis] $leaf_items]
+  set result {}
+  for {set part 0} {$part < $parts} {incr part} {
+    set first [expr {($count * $part) / $parts}]
+    set last [expr {($count * ($part + 1)) / $parts - 1}]
+    lappend result [lrange $sorted $first $last]
+  }
+  return $result
+}
+
+proc middle_name {name part} {
+  return [expr {$part == 0 ? "${name}_middle" : "${name}_middle_twin$part"}]
+}
+
 proc build_group {name driver output_net sinks load_limit} {
   global tree_leaf_sinks tree_leaf_sizes tree_middle_sizes tree_groups
   set items {}
@@ -196,8 +227,7 @@ proc build_group {name driver output_net sinks load_limit} {
   }
 
   set leaves {}
-  set leaf_points {}
-  set leaf_load 0.0
+  set leaf_items {}
   set index 0
   foreach cluster [split_by_load $items $tree_leaf_sinks $load_limit] {
     lassign [centroid [item_points $cluster]] x y
@@ -211,23 +241,39 @@ proc build_group {name driver output_net sinks load_limit} {
     }
     [output_pin $leaf] connect $leaf_net
     lappend leaves $leaf
-    lappend leaf_points [list $x $y]
-    set leaf_load [expr {$leaf_load + [pin_capacitance [[$leaf getMaster] getName] [[[input_pin $leaf] getMTerm] getName]]}]
+    lappend leaf_items [list [list $x $y] $leaf]
     incr index
   }
 
-  lassign [free_point {*}[centroid $leaf_points]] x y
-  set load [net_load [list $x $y] $leaf_points $leaf_load]
-  set middle [tree_cell ${name}_middle [size_for $load $tree_middle_sizes] $x $y]
-  [input_pin $middle] connect $output_net
-  set middle_net [tree_net ${name}_middle]
-  [output_pin $middle] connect $middle_net
-  foreach leaf $leaves {
-    [input_pin $leaf] connect $middle_net
+  lassign [free_point {*}[centroid [item_points $leaf_items]]] x y
+  set middles {}
+  set part_points {}
+  set part_loads {}
+  set part 0
+  foreach items [middle_parts $leaf_items] {
+    set points [item_points $items]
+    set leaf_load 0.0
+    foreach item $items {
+      set leaf [lindex $item 1]
+      set leaf_load [expr {$leaf_load + [pin_capacitance [[$leaf getMaster] getName] [[[input_pin $leaf] getMTerm] getName]]}]
+    }
+    set load [net_load [list $x $y] $points $leaf_load]
+    set middle_name [middle_name $name $part]
+    set middle [tree_cell $middle_name [size_for $load $tree_middle_sizes] $x $y]
+    [input_pin $middle] connect $output_net
+    set middle_net [tree_net $middle_name]
+    [output_pin $middle] connect $middle_net
+    foreach item $items {
+      [input_pin [lindex $item 1]] connect $middle_net
+    }
+    lappend middles $middle
+    lappend part_points $points
+    lappend part_loads $leaf_load
+    incr part
   }
   $driver setLocation $x $y
   $driver setPlacementStatus PLACED
-  lappend tree_groups [list $name $driver $leaves $middle $leaf_points $leaf_load]
+  lappend tree_groups [list $name $driver $leaves $middles $part_points $part_loads]
   return [list $x $y]
 }
 
@@ -395,28 +441,48 @@ proc build_clock_tree {port} {
 }
 
 # GATES AT THE TAPS
-# Each clock gate and its middle cell move to the tap that feeds them, so
+# Each clock gate and its middle cells move to the tap that feeds them, so
 # that the long wire to the flops lies below the gate and stops with it.
-# The middle cell is sized again for its new load. Where each stood before
+# Each middle cell is sized again for its new load. Where each stood before
 # is kept, for groups that are later moved up the tree.
+# Where a group's middle cells stand, and their masters.
+proc middles_at {middles} {
+  set places {}
+  foreach middle $middles {
+    lappend places [list [$middle getLocation] [[$middle getMaster] getName]]
+  }
+  return $places
+}
+
+proc middles_to {middles places} {
+  set db [ord::get_db]
+  foreach middle $middles place $places {
+    lassign $place location master
+    $middle setLocation {*}$location
+    $middle swapMaster [$db findMaster $master]
+  }
+}
+
 proc gates_to_taps {} {
   global tree_groups tree_middle_sizes tree_home
   set db [ord::get_db]
   set tree_home [dict create]
   set moved 0
   foreach group $tree_groups {
-    lassign $group name driver leaves middle leaf_points leaf_load
+    lassign $group name driver leaves middles part_points part_loads
     if {[$driver findITerm GCLK] eq "NULL"} {
       continue
     }
-    dict set tree_home $name [list [$driver getLocation] [$middle getLocation] [[$middle getMaster] getName]]
+    dict set tree_home $name [list [$driver getLocation] [middles_at $middles]]
     set tap [net_driver [[$driver findITerm CLK] getNet]]
     lassign [$tap getLocation] x y
-    foreach inst [list $driver $middle] {
+    foreach inst [concat [list $driver] $middles] {
       $inst setLocation $x $y
     }
-    set load [net_load [list $x $y] $leaf_points $leaf_load]
-    $middle swapMaster [$db findMaster sky130_fd_sc_hd__[size_for $load $tree_middle_sizes]]
+    foreach middle $middles points $part_points leaf_load $part_loads {
+      set load [net_load [list $x $y] $points $leaf_load]
+      $middle swapMaster [$db findMaster sky130_fd_sc_hd__[size_for $load $tree_middle_sizes]]
+    }
     incr moved
   }
   return $moved
@@ -453,7 +519,7 @@ proc driver_input {driver} {
 
 # The latest groups move two inverters up the tree, which keeps their
 # polarity and saves about two stage delays, so that heavy groups do not set
-# the insertion delay. A moved group's gate and middle cell go back beside
+# the insertion delay. A moved group's gate and middle cells go back beside
 # its flops, since the long wire from the upper node then carries the
 # group's clock without two stages. Groups are taken in the order of their
 # arrivals with every gate beside its flops, which ranks them by their own
@@ -477,8 +543,7 @@ proc group_arrivals {} {
 
 proc advance_group {group} {
   global tree_home
-  set db [ord::get_db]
-  lassign $group name driver leaves middle
+  lassign $group name driver leaves middles
   set input [driver_input $driver]
   set tap [net_driver [$input getNet]]
   set node [net_driver [[input_pin $tap] getNet]]
@@ -489,26 +554,23 @@ proc advance_group {group} {
   $input disconnect
   $input connect [[input_pin $node] getNet]
   if {[dict exists $tree_home $name]} {
-    lappend undo [$driver getLocation] [$middle getLocation] [[$middle getMaster] getName]
-    lassign [dict get $tree_home $name] driver_home middle_home home_master
+    lappend undo [$driver getLocation] [middles_at $middles]
+    lassign [dict get $tree_home $name] driver_home middles_home
     $driver setLocation {*}$driver_home
-    $middle setLocation {*}$middle_home
-    $middle swapMaster [$db findMaster $home_master]
+    middles_to $middles $middles_home
   }
   return $undo
 }
 
 proc undo_advance {undo} {
-  set db [ord::get_db]
-  lassign $undo group old_net driver_at middle_at middle_master
-  lassign $group name driver leaves middle
+  lassign $undo group old_net driver_at middles_at
+  lassign $group name driver leaves middles
   set input [driver_input $driver]
   $input disconnect
   $input connect $old_net
   if {$driver_at ne ""} {
     $driver setLocation {*}$driver_at
-    $middle setLocation {*}$middle_at
-    $middle swapMaster [$db findMaster $middle_master]
+    middles_to $middles $middles_at
   }
 }
 
@@ -556,7 +618,7 @@ proc advance_groups {order} {
 }
 
 # Groups that end early get buffers between their driver and the middle
-# cell, until the end of every group lies within the window below the
+# cells, until the end of every group lies within the window below the
 # latest. Below a clock gate the buffers stop with the gate.
 proc balance_clock_tree {} {
   global tree_groups tree_pad_master tree_pad_delay tree_window
@@ -575,16 +637,19 @@ proc balance_clock_tree {} {
       continue
     }
     set count [expr {int(ceil(($deficit - $tree_window) / $tree_pad_delay))}]
-    set middle [lindex $group 3]
-    set input [input_pin $middle]
-    set net [$input getNet]
-    $input disconnect
-    lassign [$middle getLocation] x y
+    set middles [lindex $group 3]
+    set net [[input_pin [lindex $middles 0]] getNet]
+    foreach middle $middles {
+      [input_pin $middle] disconnect
+    }
+    lassign [[lindex $middles 0] getLocation] x y
     for {set i 0} {$i < $count} {incr i} {
       set pad [tree_cell ${name}_pad_[incr pads] $tree_pad_master $x $y]
       set net [tree_stage $pad $net]
     }
-    $input connect $net
+    foreach middle $middles {
+      [input_pin $middle] connect $net
+    }
   }
   return [list $target $pads]
 }

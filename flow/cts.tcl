@@ -44,6 +44,8 @@ set tree_stand_in_master clkbuf_4
 set tree_middle_sizes    {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
 set tree_leaf_sizes      {0.025 clkinv_4 0.08 clkinv_8 1e3 clkinv_16}
 set tree_leaf_sinks      24
+set tree_middle_leaves   8
+set tree_part_leaves     6
 set tree_leaf_load       0.12 ;# pF, estimated
 set tree_ungated_sinks   30
 # Ungated leaves toggle while the stream is stalled, so each of their

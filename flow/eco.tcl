@@ -88,6 +88,18 @@ proc balance_pin {iterm} {
   return [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 
+# A group's middle cell and its twins, which share its input.
+proc balance_middles {middle} {
+  set middles {}
+  foreach iterm [[[balance_cell_pin $middle 0] getNet] getITerms] {
+    set inst [$iterm getInst]
+    if {[$iterm isInputSignal] && [regexp "^[$middle getName](_twin\\d+)?\$" [$inst getName]]} {
+      lappend middles $inst
+    }
+  }
+  return $middles
+}
+
 proc balance_groups {} {
   set block [ord::get_db_block]
   set groups {}
@@ -98,20 +110,22 @@ proc balance_groups {} {
     set middle_input [balance_cell_pin $inst 0]
     set late -1e30
     set early 1e30
-    foreach iterm [[[balance_cell_pin $inst 1] getNet] getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      # Antenna diodes on the middle net have no output.
-      set leaf_iterm [balance_cell_pin [$iterm getInst] 1]
-      if {$leaf_iterm eq "NULL"} {
-        continue
-      }
-      set leaf_output [balance_pin $leaf_iterm]
-      foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction==input"] {
-        set arrival [balance_arrival $pin]
-        set late [expr {max($late, $arrival)}]
-        set early [expr {min($early, $arrival)}]
+    foreach middle [balance_middles $inst] {
+      foreach iterm [[[balance_cell_pin $middle 1] getNet] getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        # Antenna diodes on the middle net have no output.
+        set leaf_iterm [balance_cell_pin [$iterm getInst] 1]
+        if {$leaf_iterm eq "NULL"} {
+          continue
+        }
+        set leaf_output [balance_pin $leaf_iterm]
+        foreach pin [get_pins -of_objects [get_nets -of_objects $leaf_output] -filter "direction==input"] {
+          set arrival [balance_arrival $pin]
+          set late [expr {max($late, $arrival)}]
+          set early [expr {min($early, $arrival)}]
+        }
       }
     }
     if {$late < 0} {
@@ -165,17 +179,21 @@ proc remove_pad {pad} {
 
 proc add_pad {middle master index} {
   set block [ord::get_db_block]
-  set input [balance_cell_pin $middle 0]
-  set net [$input getNet]
+  set net [[balance_cell_pin $middle 0] getNet]
+  set middles [balance_middles $middle]
   set pad [odb::dbInst_create $block [[ord::get_db] findMaster $master] [$middle getName]_pad_eco$index]
   $pad setLocation {*}[$middle getLocation]
   $pad setPlacementStatus PLACED
   set pad_net [odb::dbNet_create $block [$pad getName]_net]
   $pad_net setSigType CLOCK
-  $input disconnect
+  foreach cell $middles {
+    [balance_cell_pin $cell 0] disconnect
+  }
   [balance_cell_pin $pad 0] connect $net
   [balance_cell_pin $pad 1] connect $pad_net
-  $input connect $pad_net
+  foreach cell $middles {
+    [balance_cell_pin $cell 0] connect $pad_net
+  }
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
@@ -368,79 +386,6 @@ foreach name $upsized {
   if {[regexp {^(sky130_fd_sc_hd__clk(?:inv|buf))_(\d+)$} [[$inst getMaster] getName] -> base size] && $size < 16} {
     replace_cell [sta::find_instance $name] ${base}_[expr {$size * 2}]
   }
-}
-
-# MIDDLE SPLIT
-# The listed leaves read 0.40 to 0.46 ns of input slew at tt: their middle
-# inverter (a clkinv_16) drives 11 to 17 leaves spread over the group, so a
-# leaf already at clkinv_16 cannot reach 150 ps by its own size. A middle
-# with a listed leaf and more than eight leaves is split into parts of at
-# most six leaves, cut along the longer side of the leaves' spread, each
-# part driven by a twin of the middle on the same input.
-proc cell_pin {inst output} {
-  foreach iterm [$inst getITerms] {
-    if {$output ? [$iterm isOutputSignal] : [$iterm isInputSignal]} {
-      return $iterm
-    }
-  }
-  return NULL
-}
-
-proc split_middle {middle parts} {
-  set block [ord::get_db_block]
-  set input_net [[cell_pin $middle 0] getNet]
-  set output_net [[cell_pin $middle 1] getNet]
-  set items {}
-  foreach iterm [$output_net getITerms] {
-    if {[$iterm isInputSignal]} {
-      lappend items [list {*}[[$iterm getInst] getLocation] $iterm]
-    }
-  }
-  set xs [lsort -integer [lmap item $items {lindex $item 0}]]
-  set ys [lsort -integer [lmap item $items {lindex $item 1}]]
-  set axis [expr {[lindex $xs end] - [lindex $xs 0] >= [lindex $ys end] - [lindex $ys 0] ? 0 : 1}]
-  set items [lsort -integer -index $axis $items]
-  set count [llength $items]
-  for {set part 1} {$part < $parts} {incr part} {
-    set first [expr {($count * $part) / $parts}]
-    set last [expr {($count * ($part + 1)) / $parts - 1}]
-    set twin [odb::dbInst_create $block [$middle getMaster] [$middle getName]_twin$part]
-    $twin setLocation {*}[$middle getLocation]
-    $twin setOrient [$middle getOrient]
-    $twin setPlacementStatus PLACED
-    set twin_net [odb::dbNet_create $block [$output_net getName]_twin$part]
-    $twin_net setSigType [$output_net getSigType]
-    [cell_pin $twin 0] connect $input_net
-    [cell_pin $twin 1] connect $twin_net
-    foreach item [lrange $items $first $last] {
-      set iterm [lindex $item 2]
-      $iterm disconnect
-      $iterm connect $twin_net
-    }
-  }
-  return $count
-}
-
-set middles [dict create]
-foreach name $upsized {
-  set input [cell_pin [$block findInst $name] 0]
-  set middle NULL
-  foreach iterm [[$input getNet] getITerms] {
-    if {[$iterm isOutputSignal]} {
-      set middle [$iterm getInst]
-    }
-  }
-  if {$middle eq "NULL" || ![regexp {__clkinv_} [[$middle getMaster] getName]]} {
-    continue
-  }
-  set leaves [expr {[llength [[[cell_pin $middle 1] getNet] getITerms]] - 1}]
-  if {$leaves > 8} {
-    dict set middles [$middle getName] [list $middle [expr {($leaves + 5) / 6}]]
-  }
-}
-dict for {name entry} $middles {
-  lassign $entry middle parts
-  puts "middle split: $name, [split_middle $middle $parts] leaves in $parts parts"
 }
 
 # The nets that this repair creates have no parasitics until they are

@@ -120,12 +120,12 @@ proc window_complement {area windows} {
 # The router takes a block-level routing blockage as a cost only and ran
 # trunks across it, so a blocked area is the obstruction of a cover cell
 # as large as the die, which the router must not short.
-proc keepout_create {layer_boxes} {
+proc keepout_create {layer_boxes {name trunk_keepout}} {
   set db [ord::get_db]
   set block [ord::get_db_block]
   set die [$block getDieArea]
-  set lib [odb::dbLib_create $db trunk_keepout [$db getTech] /]
-  set master [odb::dbMaster_create $lib trunk_keepout]
+  set lib [odb::dbLib_create $db $name [$db getTech] /]
+  set master [odb::dbMaster_create $lib $name]
   $master setType COVER
   $master setWidth [$die dx]
   $master setHeight [$die dy]
@@ -138,7 +138,7 @@ proc keepout_create {layer_boxes} {
     }
   }
   $master setFrozen
-  set inst [odb::dbInst_create $block $master trunk_keepout]
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [$die xMin] [$die yMin]
   $inst setPlacementStatus FIRM
   return [list $inst $lib]
@@ -487,6 +487,104 @@ proc route_signals {trunks route_args} {
   detailed_route {*}$route_args
   keepout_destroy $keepout
   check_macro_shorts $report
+}
+
+# FROZEN TRUNKS
+# The signal route reroutes any net in a region with a violation, trunks
+# too, and then without the keep-out that held them on met4 and met5: in
+# signoff_18 the trunk pass left 80 trunks with wire below met4 beyond pin
+# access and the signal route 114. While the signals are routed, each
+# trunk that the trunk pass left without a violation is therefore taken
+# out of the router's reach: its wire is detached from the net, the net is
+# set aside as parked, and the wire's shapes on met1 to met5 and their
+# cuts become the obstructions of a cover cell (a block-level blockage is
+# a cost only to the router). The pins of a held trunk also lose the
+# access points that the trunk pass stored on them: with them kept, the
+# router crashed as it wrote its result back (a segmentation fault, or
+# DRT-0300, no preferred access point), as it did when the trunks were
+# held as special wires. The trunk pass's own violations, with the power
+# straps among them, are left to the signal route. The wires go back to
+# their nets after the route.
+proc wire_boxes {wire} {
+  set boxes {}
+  set path [odb::dbWirePath]
+  set path_shape [odb::dbWirePathShape]
+  set paths [odb::dbWirePathItr]
+  $paths begin $wire
+  while {[$paths getNextPath $path]} {
+    while {[$paths getNextShape $path_shape]} {
+      set shape [odb::dbWirePathShape_shape_get $path_shape]
+      if {![$shape isVia]} {
+        lappend boxes [list [[$shape getTechLayer] getName] [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]
+        continue
+      }
+      set via [$shape getTechVia]
+      if {$via eq "NULL"} {
+        set via [$shape getVia]
+      }
+      set via_boxes [$via getBoxes]
+      # The shape is the via's bounding box; its boxes are relative to
+      # the via's origin.
+      set x0 [tcl::mathfunc::min {*}[lmap box $via_boxes {$box xMin}]]
+      set y0 [tcl::mathfunc::min {*}[lmap box $via_boxes {$box yMin}]]
+      set dx [expr {[$shape xMin] - $x0}]
+      set dy [expr {[$shape yMin] - $y0}]
+      foreach box $via_boxes {
+        lappend boxes [list [[$box getTechLayer] getName] [expr {[$box xMin] + $dx}] [expr {[$box yMin] + $dy}] \
+          [expr {[$box xMax] + $dx}] [expr {[$box yMax] + $dy}]]
+      }
+    }
+  }
+  return $boxes
+}
+
+proc freeze_trunks {trunks skip} {
+  set layer_boxes [dict create]
+  set frozen {}
+  foreach net $trunks {
+    set wire [$net getWire]
+    if {$wire eq "NULL" || [dict exists $skip [$net getName]]} {
+      continue
+    }
+    foreach box [wire_boxes $wire] {
+      lassign $box layer x0 y0 x1 y1
+      # The clock cells' pins below are on li1 and are their own shapes.
+      if {$layer ne "li1"} {
+        dict lappend layer_boxes $layer [list $x0 $y0 $x1 $y1]
+      }
+    }
+    $wire detach
+    foreach iterm [$net getITerms] {
+      $iterm clearPrefAccessPoints
+    }
+    lappend frozen [list $net $wire]
+  }
+  set parked [park_nets [lmap entry $frozen {lindex $entry 0}]]
+  set keepout [keepout_create $layer_boxes trunk_frozen]
+  return [list $frozen $parked $keepout]
+}
+
+proc thaw_trunks {state} {
+  lassign $state frozen parked keepout
+  keepout_destroy $keepout
+  unpark_nets $parked
+  foreach entry $frozen {
+    lassign $entry net wire
+    $wire attach $net
+  }
+}
+
+# The nets named in a detailed route's violation report.
+proc report_nets {report} {
+  set names [dict create]
+  set channel [open $report r]
+  foreach line [split [read $channel] \n] {
+    foreach {match name} [regexp -all -inline {net:(\S+)} $line] {
+      dict set names $name 1
+    }
+  }
+  close $channel
+  return $names
 }
 
 # GUIDES OFF THE MACROS

@@ -249,3 +249,48 @@ balance's reading. A reading of the idle window's power per cell on
 all: about 14 uW each on the clusters of 24 flops and 4 to 7 uW on the
 SRAM pins' groups. Sign-off's timing was read on ``signoff_18`` only
 (``runs/signoff_18.rst``); the two trials were not signed off.
+
+Middle cells split in the tree stage
+------------------------------------
+
+Until this change the ECO split the middle inverter of a group with more
+than eight leaves when one of its leaves missed the clock-pin slew at tt
+(five middles, 9 to 18 leaves, in ``signoff_18``). Its twins and their
+nets were routed by the ECO's route, with met1 to met3 open, and 11 of
+the 16 trunk nets that the final stage of ``signoff_18`` added below met4
+were theirs. The tree stage now splits every group with more than eight
+leaves into parts of at most six, cut along the longer side of the
+leaves' spread, each part on a middle cell of its own sized for its part
+(``tree_middle_leaves``, ``tree_part_leaves``), so the twins are trunks of
+the trunk pass. On the placement of ``signoff_18`` 13 gated groups split
+(ungated groups have at most six leaves) and the tree stage read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - ``signoff_18``
+     - this change
+   * - latest arrival with every gate at its tap, placement estimates
+     - 4.056 ns
+     - 4.040 ns
+   * - groups moved up, latest arrival after the moves
+     - 9, 3.525 ns
+     - 10, 3.554 ns
+   * - balancing buffers
+     - 95
+     - 100
+   * - clock buffers and inverters added
+     - 703
+     - 724
+
+The ECO's clock balance reads a group's leaves on its middle cell and its
+twins, and adds a buffer ahead of all of them. The ECO's split is kept,
+outside the build, in ``retired/eco_middle_split.tcl``.
+
+Laying out each group's gate, buffers and middle cells as a row of
+abutting cells beside its tap, so that their short nets stay within their
+pins' windows, was tried on the same placement and dropped: the trunk
+pass's violations fell below 100 after 22 iterations, the router turned to
+its guide-tile iterations, and one worker of the first of them ran alone
+for over 20 minutes on the trunks' large guides; the run was stopped.

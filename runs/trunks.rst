@@ -134,3 +134,42 @@ placement check (DPL-0033): ten of the sized-up leaf drivers overlapped
 taps or neighbours, because the ECO had locked every tree cell, resized ones
 too, before it legalized. The ECO now leaves resized tree cells free. No
 whole sign-off run has judged this flow yet.
+
+Trunks held through the signal route
+------------------------------------
+
+The signal route of ``signoff_18`` raised the trunk count from 80 (after
+the trunk pass) to 114, and its four antenna rounds to 117. Of the 37 nets
+added, 13 had a violation left by the trunk pass (46 trunks did); the
+other 24 were rerouted where the router met violations of signal nets.
+Since this change the route stage holds every trunk that the trunk pass
+left without a violation while the signals are routed
+(``flow/trunks.tcl``, FROZEN TRUNKS): its wire is detached from the net,
+the net is parked like the signal nets of the trunk pass, its pins lose
+the access points that the trunk pass stored, and the wire's shapes on
+met1 to met5 and their cuts become the obstructions of a second cover
+cell. After the route the wires go back to their nets.
+
+How it was found, each step on a copy of a build, with the router at 12
+threads:
+
+- Marking the trunks with the database's fixed flag for nets
+  (``setFixedBump``) changed nothing: the signal route of ``signoff_18``'s
+  trunk-pass database ended with the same violations at every iteration
+  and the same 114 trunks.
+- Parking the trunks with their wire still on them made the router's
+  memory grow by about 3 GB every 15 seconds in one thread after pin
+  access; it was stopped at 40 GB.
+- With the wire detached and its shapes in a cover cell, the router
+  routed the signals to no violation and then stopped as it wrote its
+  result back (DRT-0300, no preferred access point), also with met1 and
+  met2 left out of the cover. On the routed database of ``signoff_18``,
+  where a route has nothing to do and takes four minutes, the same hold
+  gave a segmentation fault at the same point, and with the pins' stored
+  access points cleared it ran clean, with every layer but li1 in the
+  cover and no pin left without an access point.
+
+Trial ``trunk_hold`` (the tree stage of this change on the placement of
+``signoff_18``, below): the trunk pass left 70 of 404 trunks faulty and
+43 with a violation; the other 361 were held, and the signal route ended
+with no violation after 10 iterations in 1,149 s and 81 trunks faulty.

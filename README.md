@@ -152,8 +152,12 @@ Closed:
   every routing step, since the router takes a plain routing blockage as a
   cost only and a die-sized cover cell is used as the keep-out
   (`runs/trunks.rst`). Diodes are legalized with padding (0 padding faults).
-- Clock-pin slew at tt: the ECO splits middle inverters with more than
-  eight leaves when one of their leaves misses (126 ps worst in `signoff_8`).
+- Clock-pin slew at tt: the tree stage gives no middle inverter more than
+  eight leaves; a larger group's leaves are split into parts of at most
+  six, each on a middle cell of its own (`runs/cts_tree.rst`). Until
+  this change the ECO split such middles on the routed wire when one of
+  their leaves missed; that script is kept outside the build in
+  `retired/eco_middle_split.tcl` and ran at commit 3b17ed7.
 - Own checks on the final database: gating share and scan shift; the
   four-state simulation and the SRAM-pin flop check read the netlist that
   the scan check writes from `build/final/depth_cal.odb` in `make signoff`
@@ -253,9 +257,9 @@ Known weaknesses:
   wire to the upper net. Its goals (3.4 ns late, 0.52 ns of skew) leave 0.1
   and 0.08 ns for the changes after it; in `signoff_16` the middle split
   and the touch-ups took more (3.498 to 3.564 ns), and in `signoff_18` the
-  prediction of 3.385 ns became 3.368 ns. It finds a group's leaves on its
-  middle inverter's own net, so it must run before the middle split, as it
-  does. A buffer that it adds to an ungated cluster toggles in idle. The
+  prediction of 3.385 ns became 3.368 ns. It finds a group's leaves on
+  the nets of its middle cell and that cell's twins. A buffer that it adds
+  to an ungated cluster toggles in idle. The
   moves on the routed wire were tried on two route databases, those of
   `signoff_17` and `signoff_18`, which moved the same three gates.
 - The rule that moves groups up the tree is judged on placement estimates
