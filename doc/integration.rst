@@ -378,10 +378,18 @@ Open items
 ----------
 
 These misses bear on integration. They are those of ``signoff_8``, on which
-the rest of these notes rest, and of ``signoff_18``, the latest run, whose
-figures the clock table gives. Their causes are in the run records
-*Sign-off run signoff_8* and *Sign-off run signoff_18* and in the open
-items of the project's notes.
+the rest of these notes rest, and of ``signoff_18``, the latest run that
+passed the sign-off command, whose figures the clock table gives. Their
+causes are in the run records *Sign-off run signoff_8* and *Sign-off run
+signoff_18* and in the open items of the project's notes.
+
+- The latest run, ``signoff_19`` (commit d8dcba2), failed the sign-off
+  command: one output of the coefficient SRAM, ``dout0[24]``, drives
+  28.02 fF at ss against the view's 27.56 fF (*Sign-off run signoff_19*).
+  Its clock tree meets skew and insertion at every corner (0.575 / 3.419
+  ns at ss), its trunk count is lower (101 of 403) and its idle power
+  higher (15.8%); none of its figures is used in these notes, and no
+  hand-off view of it was checked.
 
 - Idle standard-cell power is 15.7% of full load against 15% in
   ``signoff_8`` and in ``signoff_18``.

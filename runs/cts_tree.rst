@@ -290,7 +290,8 @@ outside the build, in ``retired/eco_middle_split.tcl``.
 
 Laying out each group's gate, buffers and middle cells as a row of
 abutting cells beside its tap, so that their short nets stay within their
-pins' windows, was tried on the same placement and dropped: the trunk
+pins' windows, was tried on the same placement (trial ``tap_chains``) and
+dropped: the trunk
 pass's violations fell below 100 after 22 iterations, the router turned to
 its guide-tile iterations, and one worker of the first of them ran alone
 for over 20 minutes on the trunks' large guides; the run was stopped.

@@ -58,3 +58,6 @@ signoff_17,0a36123,3,whole sign-off from a new checkout with an empty build fold
 eco_move,3b17ed7,3,final stage on a copy of signoff_17's build with the routed-wire moves and without the ungated removal (own: clock tree 0.504/3.363 ns at ss met; idle power 15.8%; trunks 131 of 387),,47,,,,,,5227413,cts_tree.rst
 eco_move_ungated,3b17ed7,3,final stage on a copy of signoff_17's build with commit 3b17ed7's ECO (own: clock tree 0.512/3.370 ns at ss met; idle power 15.7%; trunks 130 of 381),,47,,,,,,5227413,cts_tree.rst
 signoff_18,3b17ed7,3,whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF PASS; 29 passed; own: clock tree 0.521/3.368 ns at ss met; idle power 15.7% and trunks 129 of 384 miss),,47,0.57,,0.074,0,0,5227413,signoff_18.rst
+tap_chains,b67d21a,3,"route (uncommitted trial on signoff_18's placement: tree stage with the middle split and each group's gate, buffers and middles laid out in a row at its tap; the trunk pass's router turned to guide-tile iterations at 93 violations and one worker ran alone for over 20 minutes; stopped)",,,,,,,,,cts_tree.rst
+trunk_hold,d8dcba2,3,"route stage on signoff_18's placement (tree-stage middle split; trunks held through the signal route; trunk pass 70 of 404, signal route 81, route stage 86 of 404; the final stage was stopped for time)",,,,,,,0,,trunks.rst
+signoff_19,d8dcba2,3,"whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF FAIL: electrical only; dout0[24] of the coefficient SRAM 28.02 fF against 27.56 fF at ss; 28 passed; own: clock tree 0.575/3.419 ns at ss met; idle power 15.8% and trunks 101 of 403 miss)",,47,0.58,,0.058,0,0,5227413,signoff_19.rst

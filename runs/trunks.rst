@@ -173,3 +173,6 @@ Trial ``trunk_hold`` (the tree stage of this change on the placement of
 ``signoff_18``, below): the trunk pass left 70 of 404 trunks faulty and
 43 with a violation; the other 361 were held, and the signal route ended
 with no violation after 10 iterations in 1,149 s and 81 trunks faulty.
+The first antenna round's route began with 1,865 violations (1,408 in
+``signoff_18``) and the rounds ended clean after three, with 86 trunks
+faulty on the route stage's database (117 of 383 in ``signoff_18``).

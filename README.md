@@ -12,58 +12,65 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_18` (commit 3b17ed7).
+The picture is the routed design of run `signoff_19` (commit d8dcba2).
 
-**The sign-off command passes; two own targets are missed.** Run
-`signoff_18` (commit 3b17ed7) built every stage from synthesis to GDS in a
-new checkout with an empty build folder, with no change during the run,
-and ended in `SIGNOFF PASS depth_cal: 29 passed`, with DRC, LVS, antenna,
-timing in both modes at every corner, slew, capacitance, clocks and IR
-clean (`runs/signoff_18.rst`). The project's own checks pass on the same
-database for scan, the four-state simulation and the SRAM-pin flops (both
-on the final netlist), the gated share, the clock tree's skew and
-insertion at every corner (0.521 / 3.368 ns at ss with the kit's max
-rules, against 0.6 / 3.5 ns) and the hand-off views, and miss on two
-targets: idle power (15.7% of full load against 15%) and the clock-trunk
-layer rule (129 of 384 trunk nets with met1 to met3 wire beyond pin
-access). So the specification's targets are not all met, and the design is
-not signed off as a whole. Release 1.1 is the earlier passing run
-`signoff_8`.
+**The sign-off command fails on one capacitance item in the latest run;
+two own targets are missed.** Run `signoff_19` (commit d8dcba2) built
+every stage from synthesis to GDS in a new checkout with an empty build
+folder, with no change during the run, and ended in `SIGNOFF FAIL
+depth_cal (not signed off): 28 passed; failed: electrical`: one output of
+the coefficient SRAM, `dout0[24]`, drives 28.02 fF at ss against the
+view's 27.56 fF (`runs/signoff_19.rst`). DRC, LVS, antenna, timing in both
+modes at every corner, slew, clocks and IR are clean. The project's own
+checks pass on the same database for scan, the four-state simulation and
+the SRAM-pin flops (both on the final netlist), the gated share and the
+clock tree's skew and insertion at every corner (0.575 / 3.419 ns at ss
+with the kit's max rules, against 0.6 / 3.5 ns), and miss on two targets:
+idle power (15.8% of full load against 15%) and the clock-trunk layer
+rule (101 of 403 trunk nets with met1 to met3 wire beyond pin access,
+against 129 of 384 in `signoff_18` and 106 of 365 before the bank-control
+repair). The run's `make views` and `make check-views` had not ended when
+these records were written. The last run
+that the command passed is `signoff_18` (commit 3b17ed7, SIGNOFF PASS, 29
+passed; `runs/signoff_18.rst`), with the ECO's middle split and the
+trunks unheld. So the specification's targets are not all met, and the
+design is not signed off as a whole. Release 1.1 is the earlier passing
+run `signoff_8`.
 
 Builds from the same files at the same thread count do not repeat exactly:
-`signoff_16`, `signoff_17` and `signoff_18` differ from the placement
-stage's mirroring on (below).
+`signoff_16` to `signoff_19` differ from the placement stage's mirroring
+on (below).
 
 ## Targets and results
 
-Figures come from run `signoff_18` (commit 3b17ed7) unless the row says
+Figures come from run `signoff_19` (commit d8dcba2) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through
 them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.568 ns (both modes, three corners, extracted, 5% OCV) | `signoff_18` | met |
-| hold | 0 ns | +0.0742 ns at ff in both modes (into `u_phase_offset/total[0][34]`); +0.358 ns at ss | `signoff_18` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_18` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_18` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_18` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_18` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_18` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.521 / 3.368 ns at ss (max rules), 0.303 / 1.913 at tt (nom), 0.221 / 1.307 at ff (min) | `make check-clock-tree` in `signoff_18` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 126.8 ps; the command's clocks check passed, 16 of 16 items | `signoff_18` | met |
-| slew, capacitance, port buffers | Liberty, SDC | 0 pins over (worst 0.574 ns at ss), no unbuffered port (electrical 19 of 19 items) | `signoff_18` | met |
-| antenna | clean | 0 nets | `signoff_18` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) on VDD, 0.27% on VSS | `signoff_18` | met |
-| idle power | 15% of full load | 15.7% (5.396 of 34.371 mW standard-cell power) | `make check-idle-power` in `signoff_18` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_18` | met |
-| manufacturability rules | zero violations | trunks 129 of 384 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_18` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 16 min, LVS 9 min) | `signoff_18` | met |
-| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_18` | met |
-| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_18`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_18`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.580 ns (both modes, three corners, extracted, 5% OCV) | `signoff_19` | met |
+| hold | 0 ns | +0.0578 ns at ff in both modes (into `u_phase_grid/u_ram_f0/u_pins/u_capture0/rdata[8]`, SCD); +0.362 ns at ss | `signoff_19` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_19` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_19` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_19` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_19` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_19` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.575 / 3.419 ns at ss (max rules), 0.328 / 1.934 at tt (nom), 0.228 / 1.315 at ff (min) | `make check-clock-tree` in `signoff_19` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 121.0 ps; the command's clocks check passed, 16 of 16 items | `signoff_19` | met |
+| slew, capacitance, port buffers | Liberty, SDC | slew 0 pins over (worst 0.636 ns at ss), no unbuffered port; capacitance 1 pin over at ss, `u_coef_interp/u_ram/u_macro/dout0[24]` 28.02 fF against 27.56 fF (electrical 17 of 19 items) | `signoff_19` | missed (one SRAM output); met in `signoff_18` |
+| antenna | clean | 0 nets | `signoff_19` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.99 mV) on VDD, 0.27% on VSS | `signoff_19` | met |
+| idle power | 15% of full load | 15.8% (5.458 of 34.519 mW standard-cell power; 15.7% in `signoff_18`) | `make check-idle-power` in `signoff_19` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_19` | met |
+| manufacturability rules | zero violations | trunks 101 of 403 nets below met4 beyond pin access (129 of 384 in `signoff_18`), padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_19` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 17 min, LVS 9 min) | `signoff_19` | met |
+| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_19` | met |
+| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_19`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_19`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_18.rst` hold the tool's lines and the causes;
+to `runs/signoff_19.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -72,10 +79,11 @@ The RTL was frozen at commit e39ace7 and changed once since, at commit
 46bcda3, in the coefficient bank control (below), on a failing bench run. A
 later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME, commit 3b17ed7; the
-commits after it change only this file, the documents, the run records
-and the pending list) printed `ci: 6 passed, 0 failed` in 10 minutes, with
-sign-off's coverage and mutants checks among its steps.
+CI (`.ci/run` on a fresh clone with an empty HOME) printed `ci: 6
+passed, 0 failed` in 10 minutes on commit 3b17ed7, with sign-off's
+coverage and mutants checks among its steps. On commit d8dcba2, whose
+flow changes lie after the placement stage that CI runs, it had not
+ended when this file was written.
 
 Closed:
 
@@ -95,39 +103,44 @@ Closed:
   frequency.
 - The flow from RTL to GDS: synthesis, scan, floorplan, power grid,
   placement, an own clock tree (`runs/cts_tree.rst`), clock trunks routed
-  first and alone, signal routing with met5 closed to signals, antenna
-  rounds, fill, an ECO stage on extracted parasitics that first balances
+  first and alone, signal routing with met5 closed to signals and the
+  trunks that the trunk pass left clean held out of the router's reach
+  (`runs/trunks.rst`), antenna rounds, fill, an ECO stage on extracted parasitics that first balances
   the clock tree on the routed wire, a route of nets left with a fault on
   the ECO's own guides, three slew touch-ups on a new extraction, a buffer
   beside each macro input still over the antenna ratio, and the GDS. In
-  `signoff_16` to `signoff_18` the route of faulty nets, the route of
+  `signoff_16` to `signoff_19` the route of faulty nets, the route of
   nets left open and the antenna buffer found nothing to do; they stay in the flow as guards
   for the faults that earlier builds from the same scripts showed, and no
   script or patch of an ECO or metal change serves one layout only.
 - Clock tree skew and insertion at every corner, extracted with each
-  corner's own rules: 0.521 / 3.368 ns at ss, 0.303 / 1.913 ns at tt and
-  0.221 / 1.307 ns at ff in `signoff_18`, against 0.6 / 3.5 ns. With every
+  corner's own rules: 0.575 / 3.419 ns at ss, 0.328 / 1.934 ns at tt and
+  0.228 / 1.315 ns at ff in `signoff_19` (0.521 / 3.368 ns at ss in
+  `signoff_18`), against 0.6 / 3.5 ns. With every
   gate at its tap, the tree stage moves the groups that end latest two
   inverters up one at a time and keeps the moves up to the lowest latest
-  arrival read after each (9 groups, 3.525 ns and 95 balancing buffers in
-  `signoff_16` to `signoff_18`; `runs/cts_tree.rst`). On the route's
+  arrival read after each (10 groups, 3.554 ns and 100 balancing buffers
+  in `signoff_19`; 9, 3.525 ns and 95 in `signoff_16` to `signoff_18`;
+  `runs/cts_tree.rst`). On the route's
   extraction at ss the ECO then moves each gate without balancing buffers
-  that ends after 3.4 ns two inverters up as well (three in `signoff_18`,
-  0.42 to 0.45 ns sooner each), removes buffers from groups that still end
-  after that goal, takes buffers off ungated groups whose start stays
-  within 0.52 ns of the predicted latest arrival, and adds buffers to
-  groups that start before it (4, 4 and 0 in `signoff_18`). Without the
+  that ends after 3.4 ns two inverters up as well (one in `signoff_19`,
+  0.397 ns sooner; three in `signoff_18`), removes buffers from groups
+  that still end after that goal, takes buffers off ungated groups whose
+  start stays within 0.52 ns of the predicted latest arrival, and adds
+  buffers to groups that start before it (1, 1 and 0 in `signoff_19`; 4,
+  4 and 0 in `signoff_18`). Without the
   ECO's moves, `signoff_17` read 0.598 / 3.575 ns at ss and `signoff_16`
   0.622 / 3.564 ns.
 - Sign-off: `signoff_8`, `signoff_12`, `signoff_15`, `signoff_16`,
   `signoff_17` and `signoff_18` (the last three from a new checkout)
-  passed all 29 checks that apply
+  passed all 29 checks that apply; `signoff_19`, from a new checkout of
+  commit d8dcba2, passed 28 and failed electrical (below)
   (lock, design,
   size, structure, bench, equiv, crossings, placement, antenna, coverage,
   grid, gatesim, parasitics, electrical, corners, slack, macros, power,
   clocks, constrained, sdc, exceptions, routing, mutants, ir, rtl, lvs, drc
   and goals).
-- Slew, capacitance and port buffers: the ECO's repair judged the nets it
+- Slew and port buffers: the ECO's repair judged the nets it
   changed on no estimate at all (EST-0027), so a pass on the extracted nets
   now sizes up or buffers every driver over 0.6375 ns, and the ECO's nets
   are routed on a plain global route; two touch-ups on a new extraction
@@ -136,13 +149,14 @@ Closed:
   `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
   `signoff_8`, 7 and 3 again from an empty build, 0 in `signoff_12`
   once the touch-up found flop outputs by name, 12 on one net in
-  `signoff_14` and 0 in `signoff_15` to `signoff_18` once a buffer of the
-  largest size got its far loads split off.
+  `signoff_14` and 0 in `signoff_15` to `signoff_19` once a buffer of the
+  largest size got its far loads split off. Capacitance was clean from
+  `signoff_8` to `signoff_18` and is open again (below).
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
   `signoff_8` and +5.4 ps in `signoff_12`, and with a delay cell in place
-  of that buffer the worst hold path at ff is elsewhere (+74.2 ps in
-  `signoff_18`, +23.1 ps in `signoff_17`). The shift SDC's two waivers (the temperature reading register
+  of that buffer the worst hold path at ff is elsewhere (+57.8 ps in
+  `signoff_19`, +74.2 ps in `signoff_18`, +23.1 ps in `signoff_17`). The shift SDC's two waivers (the temperature reading register
   and the request synchronizer's first stage) were in force in every whole
   run, and each keeps its written reason.
 - The open reset net of `signoff_4`: nets that a pin-access retry takes the
@@ -154,10 +168,11 @@ Closed:
   (`runs/trunks.rst`). Diodes are legalized with padding (0 padding faults).
 - Clock-pin slew at tt: the tree stage gives no middle inverter more than
   eight leaves; a larger group's leaves are split into parts of at most
-  six, each on a middle cell of its own (`runs/cts_tree.rst`). Until
-  this change the ECO split such middles on the routed wire when one of
-  their leaves missed; that script is kept outside the build in
-  `retired/eco_middle_split.tcl` and ran at commit 3b17ed7.
+  six, each on a middle cell of its own (`runs/cts_tree.rst`); 121.0 ps
+  worst in `signoff_19`. Until commit d8dcba2 the ECO split such middles
+  on the routed wire when one of their leaves missed; that script is
+  kept outside the build in `retired/eco_middle_split.tcl` and ran at
+  commit 3b17ed7.
 - Own checks on the final database: gating share and scan shift; the
   four-state simulation and the SRAM-pin flop check read the netlist that
   the scan check writes from `build/final/depth_cal.odb` in `make signoff`
@@ -181,32 +196,40 @@ Closed:
 
 Open:
 
-- Trunks below met4: 129 of 384 clock trunk nets in `signoff_18` (134 of
-  400 in `signoff_17`, 123 of 394 in `signoff_16`; 106 of 365 in
-  `signoff_13`, the best; 155 of 481 in `signoff_15`; 80 of 383 after the
-  trunk pass of `signoff_18`) have wire on met1 to met3 more than 5 um from
-  a pin; the eleven nets that the report lists first are outputs of
-  clock gates round the coefficient SRAM, with runs of 0.2 to 14 um on
-  met1 to met3. In `signoff_18` the trunk pass left 80, the route stage's
-  database 117 and the final database 129 (the compliance script run on
-  both databases with its list of violations unbounded): of the 16 nets
-  that the final stage added, 11 are the nets of the five middle inverters
-  that it splits and their twins, 2 the upper nets that its moves changed
-  and 3 gate outputs, two of them on groups whose balancing buffer it
-  removed; 4 nets that it routed again came out clean. The trunk pass leaves about
-  seventy to eighty, where the windows of clock cells that stand close
-  together let a trunk through, and the signal and final-stage routes
-  reroute trunks they find in violation with the lower layers open.
-  Holding the trunks as special nets crashes the router, and passes that
-  routed the faulty trunks again stalled (`runs/trunks.rst`).
-- Idle power 15.7% against 15% in `signoff_18` (5.396 of 34.371 mW,
-  15.70%; 15.68% in `signoff_8`, the best; 15.8% in `signoff_16` and
-  `signoff_17`, 15.9% in `signoff_15`; `runs/idle_power.rst`): about 400
-  scattered ungated registers need 30 groups, 65 leaves and their
-  balancing buffers, which toggle while the stream is stalled. The ECO's
-  clock balance added buffers to nine ungated clusters in `signoff_17`; in
-  `signoff_18` it added none and took one off each of four SRAM pins'
-  groups, and 30 balancing buffers of ungated groups remain. Not splitting
+- Trunks below met4: 101 of 403 clock trunk nets in `signoff_19` have
+  wire on met1 to met3 more than 5 um from a pin (129 of 384 in
+  `signoff_18`, 134 of 400 in `signoff_17`, 123 of 394 in `signoff_16`;
+  106 of 365 in `signoff_13`, the best before the bank-control repair;
+  155 of 481 in `signoff_15`). In `signoff_19` the trunk pass left 76,
+  the signal route 87, the route stage's database 94 and the final
+  database 101. The tree stage now splits large middles, so the ECO's
+  twins (11 of the 16 nets that the final stage of `signoff_18` added) are
+  gone, and the clean trunks are held while the signals are routed, which
+  held the signal route's additions to 11 (34 in `signoff_18`). The trunk
+  pass still leaves seventy to eighty, where the windows of clock cells
+  that stand close together at a tap let a trunk through; laying each
+  group's cells out in a row at its tap sent the trunk pass into the
+  router's guide-tile iterations, where one worker ran for over 20
+  minutes (trial `tap_chains`). The antenna rounds and the final stage's
+  routes are not held and add the rest (`runs/trunks.rst`).
+- Capacitance: `dout0[24]` of the coefficient SRAM drives 28.02 fF at ss
+  in `signoff_19` against the view's 27.56 fF, so the command's
+  electrical check fails on two items (func and shift). The ECO buffers
+  SRAM outputs over the limit less its 15% margin on the route's
+  extraction only (three in `signoff_19`), and the touch-ups after it
+  check driver slew but not SRAM outputs, so a later route that lengthens
+  such a net is seen only by sign-off. Which route lengthened it was not
+  traced.
+- Idle power 15.8% against 15% in `signoff_19` (5.458 of 34.519 mW,
+  15.81%; 15.70% in `signoff_18`, 15.68% in `signoff_8`, the best; 15.8%
+  in `signoff_16` and `signoff_17`, 15.9% in `signoff_15`;
+  `runs/idle_power.rst`): about 400 scattered ungated registers need 30
+  groups, 65 leaves and their balancing buffers, which toggle while the
+  stream is stalled. The ECO's clock balance added buffers to nine
+  ungated clusters in `signoff_17`; in `signoff_18` it took one off each
+  of four SRAM pins' groups and in `signoff_19` one off one group. What
+  raised idle power from `signoff_18` to `signoff_19` is read in
+  `runs/signoff_19.rst`. Not splitting
   their leaves gave 15.7% at the clock-tree stage but 160 clock pins over
   135 ps at tt; larger groups and buffer leaves gained nothing.
   Data-driven clock gates on a branch `data-gating`, which did not land and
@@ -222,7 +245,11 @@ Open:
   and 1,762,451.7 um of HPWL, and from there on the trunk pass (71, 80 and
   80 trunks below met4), the route stage's tree at ss (latest arrival
   3.590, 3.659 and 3.643 ns) and every figure after it differ. A figure
-  near its limit can pass in one build and fail in the next.
+  near its limit can pass in one build and fail in the next. `signoff_19`
+  read the same synthesis and placement files with a new tree stage; its
+  mirroring left 1,762,452.6 um, and its tree stage read the same
+  arrivals as the trial `trunk_hold` on `signoff_18`'s placement, but its
+  trunk pass left 76 trunks below met4 where the trial's left 70.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -230,9 +257,9 @@ Open:
 
 Known weaknesses:
 
-- The worst hold margin at ff is 74.2 ps in `signoff_18` (into the scan
-  input of `u_phase_offset/total[0][34]`, both modes; 23.1 ps in
-  `signoff_17`). The scan inputs, whose path to
+- The worst hold margin at ff is 57.8 ps in `signoff_19` (into the scan
+  input of `u_phase_grid/u_ram_f0/u_pins/u_capture0/rdata[8]`, both
+  modes; 74.2 ps in `signoff_18`, 23.1 ps in `signoff_17`). The scan inputs, whose path to
   their chains' first registers read 0.95 to 5.4 ps in shift mode in
   `signoff_8` to `signoff_13`, now enter through delay cells that the ECO
   puts in place of their port buffers, since the ECO's hold repair times
@@ -256,12 +283,14 @@ Known weaknesses:
   a moved gate's group from the arrivals at the two nets without the new
   wire to the upper net. Its goals (3.4 ns late, 0.52 ns of skew) leave 0.1
   and 0.08 ns for the changes after it; in `signoff_16` the middle split
-  and the touch-ups took more (3.498 to 3.564 ns), and in `signoff_18` the
-  prediction of 3.385 ns became 3.368 ns. It finds a group's leaves on
+  and the touch-ups took more (3.498 to 3.564 ns); in `signoff_18` the
+  prediction of 3.385 ns became 3.368 ns, and in `signoff_19` 3.394 ns
+  became 3.419 ns, with skew 0.575 ns against its 0.6 ns limit. It finds a group's leaves on
   the nets of its middle cell and that cell's twins. A buffer that it adds
   to an ungated cluster toggles in idle. The
   moves on the routed wire were tried on two route databases, those of
-  `signoff_17` and `signoff_18`, which moved the same three gates.
+  `signoff_17` and `signoff_18`, which moved the same three gates, and
+  ran in `signoff_19`, which moved one of them.
 - The rule that moves groups up the tree is judged on placement estimates
   with the met3 wire model, which read the groups of `signoff_16`'s route
   stage up to 0.19 ns early and 0.21 ns late against their max-rules
@@ -274,7 +303,15 @@ Known weaknesses:
   stronger cell of the same function); the pin lookup by the timer's names
   is one procedure for both since commit 264e2b5. The ECO's search for a
   net's driver (`balance_net_driver`) repeats the tree stage's `net_driver`
-  in ten lines, since the ECO does not read the tree stage's script.
+  in ten lines, since the ECO does not read the tree stage's script. The
+  walk over a net's wire shapes is written three times in
+  `flow/trunks.tcl` (the trunk rule, the met5 windows and the shapes of
+  held trunks).
+- Held trunks: while the signals are routed, a trunk's pins have no
+  stored access points and its shapes are obstructions without a net.
+  The antenna rounds, the ECO's route and the touch-ups' routes do not
+  hold trunks. The hold was tried on two route databases, the trial
+  `trunk_hold` and `signoff_19`.
 - The global-route stage places antenna diodes without legalizing them with
   padding; the route stage relies on its first antenna round to do it
   (three such faults after the signal pass of `route_4`, none after the
