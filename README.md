@@ -79,11 +79,11 @@ The RTL was frozen at commit e39ace7 and changed once since, at commit
 46bcda3, in the coefficient bank control (below), on a failing bench run. A
 later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone with an empty HOME) printed `ci: 6
-passed, 0 failed` in 10 minutes on commit 3b17ed7, with sign-off's
-coverage and mutants checks among its steps. On commit d8dcba2, whose
-flow changes lie after the placement stage that CI runs, it had not
-ended when this file was written.
+CI (`.ci/run` on a fresh clone of commit d8dcba2 with an empty HOME;
+the commits after it change only this file, the documents, the run
+records and the pending list) printed `ci: 6 passed, 0 failed` in about
+16 minutes, beside a sign-off run, with sign-off's coverage and mutants
+checks among its steps.
 
 Closed:
 
