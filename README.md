@@ -82,7 +82,7 @@ later RTL change needs a reason from a report, a review or a failing test.
 CI (`.ci/run` on a fresh clone of commit d8dcba2 with an empty HOME;
 the commits after it change only this file, the documents, the run
 records and the pending list) printed `ci: 6 passed, 0 failed` in about
-16 minutes, beside a sign-off run, with sign-off's coverage and mutants
+10 minutes (04:46 to 04:56), beside a sign-off run, with sign-off's coverage and mutants
 checks among its steps.
 
 Closed:
