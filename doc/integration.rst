@@ -388,8 +388,8 @@ signoff_18* and in the open items of the project's notes.
   28.02 fF at ss against the view's 27.56 fF (*Sign-off run signoff_19*).
   Its clock tree meets skew and insertion at every corner (0.575 / 3.419
   ns at ss), its trunk count is lower (101 of 403) and its idle power
-  higher (15.8%); none of its figures is used in these notes, and no
-  hand-off view of it was checked.
+  higher (15.8%); its hand-off views pass their own check, but none of
+  its figures is used in these notes.
 
 - Idle standard-cell power is 15.7% of full load against 15% in
   ``signoff_8`` and in ``signoff_18``.

@@ -29,8 +29,8 @@ with the kit's max rules, against 0.6 / 3.5 ns), and miss on two targets:
 idle power (15.8% of full load against 15%) and the clock-trunk layer
 rule (101 of 403 trunk nets with met1 to met3 wire beyond pin access,
 against 129 of 384 in `signoff_18` and 106 of 365 before the bank-control
-repair). The run's `make views` and `make check-views` had not ended when
-these records were written. The last run
+repair). The run's hand-off views pass their own check (`make
+check-views`). The last run
 that the command passed is `signoff_18` (commit 3b17ed7, SIGNOFF PASS, 29
 passed; `runs/signoff_18.rst`), with the ECO's middle split and the
 trunks unheld. So the specification's targets are not all met, and the
