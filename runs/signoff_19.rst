@@ -124,7 +124,7 @@ idle.
 ``make views`` and ``make check-views`` passed (every hand-off SDC's worst
 slacks equal sign-off's to 0.1 ps). ``make signoff`` exited with an error
 for the two own checks that failed and for the command's verdict; the
-whole run took 3 h 13 min (02:11 to 05:24), slower than ``signoff_18``
+whole run took 3 h 8 min (02:11 to 05:19), slower than ``signoff_18``
 for the trial that shared the machine in its first two hours.
 
 Figures
