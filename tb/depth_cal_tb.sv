@@ -259,6 +259,64 @@ module depth_cal_tb;
       fail("temp_ack_reset", $sformatf("temp_ack high with rst_n %0d rst_temp_n %0d", rst_n, rst_temp_n));
   end
 
+  // READY AFTER RESET
+  // Specification, Resets: after rst_n rises the decoders load their resident
+  // words, then s_axis_tready rises at the 11th rising clk edge. scan_mode
+  // bypasses the reset synchronizers (SCAN MODE below), which takes
+  // SYNC_EDGES off that count. A release at the same instant as a rising
+  // edge may or may not count that edge, so there the rise may come one edge
+  // sooner. The check ends without a verdict if rst_n falls again first.
+  localparam int READY_EDGE = 11;
+  localparam int SYNC_EDGES = 2;   // clk edges of a release through reset_sync
+
+  realtime clk_rise_ns    = -1.0;
+  int      releases_timed = 0;
+
+  always @(posedge clk)
+    clk_rise_ns = $realtime;
+
+  always @(posedge rst_n) begin
+    realtime release_ns;
+    bit      on_edge;
+    bit      cut;
+    bit      rose;
+    int      due;
+    int      earliest;
+    int      edges;
+    if (checking) begin
+      release_ns = $realtime;
+      on_edge    = clk_rise_ns == release_ns;
+      due        = scan_mode ? READY_EDGE - SYNC_EDGES : READY_EDGE;
+      cut        = 1'b0;
+      rose       = 1'b0;
+      edges      = 0;
+      while (!cut && !rose && edges < due) begin
+        @(posedge clk);
+        if ($realtime == release_ns) begin
+          on_edge = 1'b1;     // this edge came in the release's own instant
+          continue;
+        end
+        edges++;
+        @(negedge clk);
+        earliest = on_edge ? due - 1 : due;
+        if (!rst_n)
+          cut = 1'b1;
+        else if (s_axis_tready) begin
+          rose = 1'b1;
+          if (edges < earliest)
+            fail("ready_release", $sformatf("s_axis_tready rose at rising clk edge %0d after rst_n rose with scan_mode %0d, expected edge %0d",
+                                            edges, scan_mode, due));
+        end
+      end
+      if (!cut) begin
+        releases_timed++;
+        if (!rose)
+          fail("ready_release", $sformatf("s_axis_tready still low after rising clk edge %0d after rst_n rose with scan_mode %0d",
+                                          due, scan_mode));
+      end
+    end
+  end
+
   always @(posedge clk_temp) begin
     if (checking && (!rst_n || !rst_temp_n) && temp_ack)
       fail("temp_ack_reset", $sformatf("temp_ack high at a clk_temp edge with rst_n %0d rst_temp_n %0d", rst_n, rst_temp_n));
@@ -646,6 +704,9 @@ module depth_cal_tb;
   endtask
 
   task automatic report();
+    $display("%0d releases of rst_n timed to the rise of s_axis_tready", releases_timed);
+    if (releases_timed == 0)
+      fail("ready_release", "no release of rst_n was timed");
     foreach (timed_offsets[offset])
       $display("%0d timed stalls began %0d cycles from the handshake of a start of subframe", timed_offsets[offset], offset);
     if (timed_held_off != 0)
@@ -847,7 +908,6 @@ module depth_cal_tb;
   // The decoders then start loading at the release itself, so s_axis_tready
   // rises exactly two cycles sooner than after the same reset in functional
   // mode. scan_en stays low, and scan_mode only changes while rst_n is low.
-  localparam int SYNC_EDGES = 2;   // clk edges of a release through reset_sync
 
   task automatic ready_after_reset(bit test_mode, output int cycles);
     #1;
