@@ -83,6 +83,19 @@ purpose, in a scratch folder under ``build/``, and failed as it should.
        were routed again with met5 still in the global router's layers
      - ``5 nets keep a guide over a macro,
        u_coef_interp/issue_word\[1\] among them``, exit 1
+   * - the bench's ``ready_release`` check (``tb/depth_cal_tb.sv``,
+       commit a92b75c), twelve runs built with Verilator as sign-off builds
+       the bench, in a scratch folder outside ``build/``
+     - a copy of the RTL with ``resident_ready`` in ``grid_walker`` as the OR
+       of the two resident words' states, not the AND; and a copy whose
+       grid decoder registers its ``ready`` once more
+     - ``ERROR ready_release at 513 ns: s_axis_tready rose at rising clk
+       edge 9 after rst_n rose with scan_mode 0, expected edge 11``;
+       ``s_axis_tready still low after rising clk edge 11 after rst_n rose
+       with scan_mode 0``; each failed all twelve runs. The RTL as
+       committed passed all twelve, with 1 to 97 releases timed per run
+       (97 in ``reset_transfer``, 20 in ``reset_core``, 7 in
+       ``reset_both``)
    * - the flow's own stops
      - a floating scan input, a repair buffer without supply connection, an
        SDC with a name that matches nothing, a macro moved off grid and onto

@@ -79,11 +79,11 @@ The RTL was frozen at commit e39ace7 and changed once since, at commit
 46bcda3, in the coefficient bank control (below), on a failing bench run. A
 later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone of commit d8dcba2 with an empty HOME;
-the commits after it change only this file, the documents, the run
-records and the pending list) printed `ci: 6 passed, 0 failed` in about
-10 minutes (04:46 to 04:56), beside a sign-off run, with sign-off's coverage and mutants
-checks among its steps.
+CI (`.ci/run` on a fresh clone of commit a92b75c with an empty HOME;
+the commits after it change only this file and the run records) printed
+`ci: 6 passed, 0 failed` in about 15 minutes (14:58 to 15:13), with
+sign-off's coverage and mutants checks among its steps. Commit a92b75c
+changed only the bench since d8dcba2, the commit of `signoff_19`.
 
 Closed:
 
@@ -92,6 +92,16 @@ Closed:
 - The RTL at full size. The bench passes all twelve runs on the RTL and, in
   sign-off's gatesim, on the synthesized and the routed netlist from three
   random starts and from all ones. Coverage and mutants pass in CI.
+  Since commit a92b75c the bench also times every release of `rst_n` to
+  the rise of `s_axis_tready`, at the 11th rising `clk` edge (the 9th in
+  scan mode; specification, Resets), in every run. Decoders that report
+  ready with one resident word of the two move that rise to the 9th edge
+  and fail all twelve runs; on the RTL as committed all twelve pass
+  (`runs/own_checks.rst`). Sign-off's gatesim passed, 24 of 24 items, with
+  the check in, on the synthesized netlist only (`signoff run --only
+  gatesim -D stage=synth`, which takes that netlist for the final one as
+  well). The routed netlist has not been simulated with it yet:
+  `signoff_19` ran the bench of commit d8dcba2.
 - Coefficient bank control: a start of subframe decides its bank swap in
   the pixel's first cycle in stage 1 and holds that decision while the
   output stalls, and the reads of that frequency wait while such a swap is
@@ -257,6 +267,10 @@ Open:
 
 Known weaknesses:
 
+- The bench's reset-release check accepts a rise one edge sooner when
+  `rst_n` rises in the same instant as a rising `clk` edge, where the
+  synchronizer may or may not count that edge. No current run releases
+  in such an instant, so that branch of the check has not run.
 - The worst hold margin at ff is 57.8 ps in `signoff_19` (into the scan
   input of `u_phase_grid/u_ram_f0/u_pins/u_capture0/rdata[8]`, both
   modes; 74.2 ps in `signoff_18`, 23.1 ps in `signoff_17`). The scan inputs, whose path to
