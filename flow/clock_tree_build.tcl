@@ -619,9 +619,71 @@ proc advance_groups {order} {
 
 # Groups that end early get buffers between their driver and the middle
 # cells, until the end of every group lies within the window below the
-# latest. Below a clock gate the buffers stop with the gate.
+# latest. Below a clock gate the buffers stop with the gate. An ungated
+# group's buffers toggle while the stream is stalled: in signoff_19 the 34
+# of them drew 0.256 mW of the 5.458 mW idle figure, as many clkbuf_4. A
+# clkbuf_1 spends about a third of a clkbuf_4's internal energy a toggle,
+# and with the 2 fF of the next buffer's input it is about as fast, but
+# into a middle inverter it slows with the inverter's size (0.27 ns into a
+# clkinv_4's 10 fF at ss, 0.62 ns into a clkinv_16's 38 fF; a clkbuf_4 0.28
+# and 0.33 ns). So an ungated group's chain is of clkbuf_1 but for the
+# buffer that drives the middle cells, which is sized to their inputs
+# (ungated_pad_masters). The count comes from an estimate of the stage
+# delay, so each ungated group's stage delay is read once its buffers
+# stand, and its count is set again.
+proc ungated_pad_masters {middles} {
+  global tree_ungated_pad_master
+  set size 0
+  foreach middle $middles {
+    regexp {_(\d+)$} [[$middle getMaster] getName] -> strength
+    incr size $strength
+  }
+  set bottom [expr {$size <= 4 ? "clkbuf_1" : $size <= 8 ? "clkbuf_2" : "clkbuf_4"}]
+  set net [[input_pin [lindex $middles 0]] getNet]
+  set master $bottom
+  while {[set pad [net_driver $net]] ne "NULL" && [regexp {_pad_\d+$} [$pad getName]]} {
+    $pad swapMaster [[ord::get_db] findMaster sky130_fd_sc_hd__$master]
+    set master $tree_ungated_pad_master
+    set net [[input_pin $pad] getNet]
+  }
+}
+
+proc pad_stage {name middles pad_name master} {
+  set net [[input_pin [lindex $middles 0]] getNet]
+  foreach middle $middles {
+    [input_pin $middle] disconnect
+  }
+  lassign [[lindex $middles 0] getLocation] x y
+  set pad [tree_cell $pad_name $master $x $y]
+  set net [tree_stage $pad $net]
+  foreach middle $middles {
+    [input_pin $middle] connect $net
+  }
+}
+
+proc unpad_stage {middles} {
+  set net [[input_pin [lindex $middles 0]] getNet]
+  set pad [net_driver $net]
+  if {$pad eq "NULL" || ![regexp {_pad_\d+$} [$pad getName]]} {
+    return 0
+  }
+  set upper [[input_pin $pad] getNet]
+  foreach middle $middles {
+    [input_pin $middle] disconnect
+  }
+  [input_pin $pad] disconnect
+  [output_pin $pad] disconnect
+  odb::dbInst_destroy $pad
+  odb::dbNet_destroy $net
+  foreach middle $middles {
+    [input_pin $middle] connect $upper
+  }
+  return 1
+}
+
 proc balance_clock_tree {} {
   global tree_groups tree_pad_master tree_pad_delay tree_window
+  global tree_ungated_pad_master tree_ungated_pad_delay
   set_propagated_clock [all_clocks]
   estimate_parasitics -placement
   set arrivals {}
@@ -631,25 +693,48 @@ proc balance_clock_tree {} {
   set target [tcl::mathfunc::max {*}$arrivals]
   set pads 0
   foreach group $tree_groups arrival $arrivals {
-    lassign $group name driver leaves
+    lassign $group name driver leaves middles
     set deficit [expr {$target - $arrival}]
     if {$deficit <= $tree_window} {
       continue
     }
-    set count [expr {int(ceil(($deficit - $tree_window) / $tree_pad_delay))}]
-    set middles [lindex $group 3]
-    set net [[input_pin [lindex $middles 0]] getNet]
-    foreach middle $middles {
-      [input_pin $middle] disconnect
-    }
-    lassign [[lindex $middles 0] getLocation] x y
+    set ungated [regexp {_ungated_\d+$} $name]
+    set master [expr {$ungated ? $tree_ungated_pad_master : $tree_pad_master}]
+    set delay [expr {$ungated ? $tree_ungated_pad_delay : $tree_pad_delay}]
+    set count [expr {int(ceil(($deficit - $tree_window) / $delay))}]
     for {set i 0} {$i < $count} {incr i} {
-      set pad [tree_cell ${name}_pad_[incr pads] $tree_pad_master $x $y]
-      set net [tree_stage $pad $net]
+      pad_stage $name $middles ${name}_pad_[incr pads] $master
     }
-    foreach middle $middles {
-      [input_pin $middle] connect $net
+    if {$ungated} {
+      ungated_pad_masters $middles
     }
   }
-  return [list $target $pads]
+  # The ungated groups' stage delay is read from their new arrivals, and
+  # each gets the count that ends it within the window and not after the
+  # latest, where one exists, or else the largest that does not end after it.
+  estimate_parasitics -placement
+  set trimmed 0
+  set added 0
+  foreach group $tree_groups arrival $arrivals {
+    lassign $group name driver leaves middles
+    if {![regexp {_ungated_\d+$} $name] || $target - $arrival <= $tree_window} {
+      continue
+    }
+    set deficit [expr {$target - $arrival}]
+    set count [expr {int(ceil(($deficit - $tree_window) / $tree_ungated_pad_delay))}]
+    set stage [expr {([group_arrival $leaves] - $arrival) / $count}]
+    set fit [expr {max(0, min(int(floor($deficit / $stage)), int(ceil(($deficit - $tree_window) / $stage))))}]
+    puts [format "clk balancing: %s %.3f ns early, %d buffers of %.3f ns each, %d kept" $name $deficit $count $stage $fit]
+    for {} {$count > $fit} {incr count -1} {
+      unpad_stage $middles
+      incr trimmed
+    }
+    for {} {$count < $fit} {incr count} {
+      pad_stage $name $middles ${name}_pad_[incr pads] $tree_ungated_pad_master
+      incr added
+    }
+    ungated_pad_masters $middles
+  }
+  puts "clk balancing: ungated groups read again, $trimmed buffers removed, $added added"
+  return [list $target [expr {$pads - $trimmed}]]
 }

@@ -67,6 +67,10 @@ puts "clk sink groups: [build_clock_tree clk]"
 set tree_advance_limit 24
 set tree_pad_master clkbuf_4
 set tree_pad_delay 0.28
+# The ungated groups' chains (ungated_pad_masters): a clkbuf_1 into the
+# next buffer reads about 0.2 ns at ss in the kit's Liberty.
+set tree_ungated_pad_master clkbuf_1
+set tree_ungated_pad_delay 0.22
 set tree_window    0.3
 set_propagated_clock [all_clocks]
 set tree_order [group_arrivals]

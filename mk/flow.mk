@@ -184,7 +184,11 @@ build/final/faults.odb: build/final/eco.odb $(STAMPS)/faults.sum
 # the pin (flow/antenna_buffer.tcl). The antenna rounds reroute nets too
 # (signoff_10: a flop's output at 0.813 ns after them), so the extraction
 # is read a last time, and any driver over the margin is changed and
-# routed again before the fill.
+# routed again. Then every driver's slew and load are judged on the
+# extraction of the final wire against the limits less a small guard
+# (TOUCHUP_PHASE=check); a driver over them is changed, routed and judged
+# again, and the stage stops after three rounds or when the touch-up can
+# change nothing. Only a clean judgement reaches the fill.
 build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	cp build/final/faults.odb build/final/touchup.odb
 	for phase in extract size; do \
@@ -206,6 +210,24 @@ build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	  rm -f build/final/touchup.odb.clean; \
 	  $(call antenna_rounds,build/final/touchup.odb); \
 	fi
+	for pass in 1 2 3; do \
+	  TOUCHUP_PHASE=extract TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/check$${pass}_extract.log -exit flow/slew_touchup.tcl > /dev/null || exit 1; \
+	  if TOUCHUP_PHASE=check TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/check$$pass.log -exit flow/slew_touchup.tcl > /dev/null; then \
+	    grep '^final check:' build/final/check$$pass.log | tail -1; break; fi; \
+	  grep -q '^final check: .* drivers over' build/final/check$$pass.log || { tail -20 build/final/check$$pass.log; exit 1; }; \
+	  grep '^final check:' build/final/check$$pass.log; \
+	  [ $$pass -lt 3 ] || { echo "final check: drivers over their limits after 3 rounds; stopped"; exit 1; }; \
+	  TOUCHUP_PHASE=size TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
+	    -log build/final/check$${pass}_size.log -exit flow/slew_touchup.tcl > /dev/null || exit 1; \
+	  if grep -q '^touch-up: 0 drivers' build/final/check$${pass}_size.log; then \
+	    echo "final check: nothing that the touch-up changes; stopped"; exit 1; fi; \
+	  OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/check$${pass}_route.log \
+	    -exit flow/route_open.tcl || exit 1; \
+	  rm -f build/final/touchup.odb.clean; \
+	  $(call antenna_rounds,build/final/touchup.odb); \
+	done
 	FINISH_IN=build/final/touchup.odb FINISH_OUT=build/final/depth_cal \
 	  $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/finish.log -exit flow/finish.tcl
 

@@ -370,7 +370,12 @@ There is no flat-timing script: the design is one flat level.
 
 ## Release 1.1
 
-Release 1.1 is commit b3d9455, tagged `v1.1`. Its release run
+Release 1.1 is commit b3d9455, tagged `v1.1`. **Its RTL predates the
+bank-control repair of commit 46bcda3, so its netlist and GDS hold that
+fault:** a temperature reading taken while the output stalls right after a
+start of subframe replaces the coefficient set that the subframe took, and
+the whole subframe is then corrected with the wrong coefficients. Its
+release run
 (`signoff run signoff/depth_cal.toml --release`, `runs/release_1.1.rst`)
 ended in `SIGNOFF PASS depth_cal: 30 passed` on the database of
 `signoff_8`, built by the flow scripts of commit 3b3a017, which the
