@@ -27,7 +27,7 @@ FINAL_INPUTS     := flow/common.tcl flow/scan_free.tcl flow/trunks.tcl flow/eco.
                     flow/finish.tcl $(FUNC_SDC_FILES)
 FAULTS_INPUTS    := flow/common.tcl flow/trunks.tcl flow/route_faults.tcl flow/slew_touchup.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl $(FUNC_SDC_FILES)
-TOUCHUP_INPUTS   := flow/common.tcl flow/trunks.tcl flow/slew_touchup.tcl flow/antenna_buffer.tcl flow/antenna_round.tcl \
+TOUCHUP_INPUTS   := flow/common.tcl flow/trunks.tcl flow/slew_touchup.tcl flow/wire_check.tcl flow/antenna_buffer.tcl flow/antenna_round.tcl \
                     flow/access_retry.tcl flow/route_open.tcl flow/finish.tcl mk/flow.mk $(FUNC_SDC_FILES)
 GDS_INPUTS       := scripts/write_gds.py
 
@@ -204,13 +204,15 @@ build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	  TOUCHUP_PHASE=$$phase TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
 	    -log build/final/touchup3_$$phase.log -exit flow/slew_touchup.tcl || exit 1; \
 	done
-	if ! grep -q '^touch-up: 0 drivers' build/final/touchup3_size.log; then \
+	if ! grep -q '^touch-up: 0 drivers, ' build/final/touchup3_size.log; then \
 	  OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/touchup3_route.log \
 	    -exit flow/route_open.tcl || exit 1; \
 	  rm -f build/final/touchup.odb.clean; \
 	  $(call antenna_rounds,build/final/touchup.odb); \
 	fi
 	for pass in 1 2 3; do \
+	  TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -log build/final/check$${pass}_wire.log \
+	    -exit flow/wire_check.tcl > /dev/null || { tail -1 build/final/check$${pass}_wire.log; exit 1; }; \
 	  TOUCHUP_PHASE=extract TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
 	    -log build/final/check$${pass}_extract.log -exit flow/slew_touchup.tcl > /dev/null || exit 1; \
 	  if TOUCHUP_PHASE=check TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
@@ -221,7 +223,7 @@ build/final/depth_cal.odb: build/final/faults.odb $(STAMPS)/touchup.sum
 	  [ $$pass -lt 3 ] || { echo "final check: drivers over their limits after 3 rounds; stopped"; exit 1; }; \
 	  TOUCHUP_PHASE=size TOUCHUP_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) \
 	    -log build/final/check$${pass}_size.log -exit flow/slew_touchup.tcl > /dev/null || exit 1; \
-	  if grep -q '^touch-up: 0 drivers' build/final/check$${pass}_size.log; then \
+	  if grep -q '^touch-up: 0 drivers, ' build/final/check$${pass}_size.log; then \
 	    echo "final check: nothing that the touch-up changes; stopped"; exit 1; fi; \
 	  OPEN_DB=build/final/touchup.odb $(OPENROAD) -no_init -threads $(FLOW_CORES) -log build/final/check$${pass}_route.log \
 	    -exit flow/route_open.tcl || exit 1; \
