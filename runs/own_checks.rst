@@ -96,6 +96,28 @@ purpose, in a scratch folder under ``build/``, and failed as it should.
        committed passed all twelve, with 1 to 97 releases timed per run
        (97 in ``reset_transfer``, 20 in ``reset_core``, 7 in
        ``reset_both``)
+   * - the final stage's check of slew and load (``TOUCHUP_PHASE=check``
+       in ``flow/slew_touchup.tcl``, commit f698d5f), on its own
+       extraction with the kit's max rules, in a scratch folder outside
+       ``build/``
+     - the ECO's database of ``signoff_20`` (``build/final/eco.odb``, after
+       the ECO's route and antenna rounds, before the touch-ups). The
+       database of ``signoff_19``, where sign-off failed on ``dout0[24]``
+       of the coefficient SRAM, is not on this machine, so the check has
+       not run on it
+     - ``final check: capacitance u_coef_interp/u_ram/u_macro/dout1[29]
+       0.02810 pF (limit 0.02756)`` and ``input3125/X 0.16207 pF (limit
+       0.10072)``, ``final check: 108 pins over 0.7125 ns, 2 drivers over
+       their capacitance limit less 5%``, exit 1. On the final wire of
+       ``signoff_20`` it printed ``0 pins over 0.7125 ns, 0 drivers over``
+       and exit 0
+   * - the final check's wire test (``flow/wire_check.tcl``, commit
+       f9eca52)
+     - the third touch-up's database of the first build of commit f698d5f,
+       whose 30 changed nets the recipe left without wire
+     - ``final check: touchup_s20_open.odb has nets without wire``, exit 1;
+       on the final wire of ``signoff_20``, ``every net of touchup.odb has
+       its wire``
    * - the flow's own stops
      - a floating scan input, a repair buffer without supply connection, an
        SDC with a name that matches nothing, a macro moved off grid and onto

@@ -61,3 +61,4 @@ signoff_18,3b17ed7,3,whole sign-off from a new checkout with an empty build fold
 tap_chains,b67d21a,3,"route (uncommitted trial on signoff_18's placement: tree stage with the middle split and each group's gate, buffers and middles laid out in a row at its tap; the trunk pass's router turned to guide-tile iterations at 93 violations and one worker ran alone for over 20 minutes; stopped)",,,,,,,,,cts_tree.rst
 trunk_hold,d8dcba2,3,"route stage on signoff_18's placement (tree-stage middle split; trunks held through the signal route; trunk pass 70 of 404, signal route 81, route stage 86 of 404; the final stage was stopped for time)",,,,,,,0,,trunks.rst
 signoff_19,d8dcba2,3,"whole sign-off from a new checkout with an empty build folder and no change during the run (SIGNOFF FAIL: electrical only; dout0[24] of the coefficient SRAM 28.02 fF against 27.56 fF at ss; 28 passed; own: clock tree 0.575/3.419 ns at ss met; idle power 15.8% and trunks 101 of 403 miss)",,47,0.58,,0.058,0,0,5227413,signoff_19.rst
+signoff_20,f9eca52,3,"whole sign-off from a new checkout with an empty build folder (commit f698d5f; the first make stopped in the final stage's fill on 30 nets left without wire, and the second ran from the last touch-up stage at f9eca52) (SIGNOFF PASS, 28 passed, lock passed apart; final check clean on the final wire; own: clock tree 0.554/3.410 ns at ss met; idle power 15.6% and trunks 105 of 400 miss)",,,0.82,,0.051,0,0,5227413,signoff_20.rst

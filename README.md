@@ -12,65 +12,60 @@ block.
 
 ![Routed layout: six grid SRAMs in a north and a south row, the coefficient SRAM in the south-east, the pipeline in the central band, met5 power straps between the chip's bands](runs/final.png)
 
-The picture is the routed design of run `signoff_19` (commit d8dcba2).
+The picture is the routed design of run `signoff_20` (commit f9eca52).
 
-**The sign-off command fails on one capacitance item in the latest run;
-two own targets are missed.** Run `signoff_19` (commit d8dcba2) built
-every stage from synthesis to GDS in a new checkout with an empty build
-folder, with no change during the run, and ended in `SIGNOFF FAIL
-depth_cal (not signed off): 28 passed; failed: electrical`: one output of
-the coefficient SRAM, `dout0[24]`, drives 28.02 fF at ss against the
-view's 27.56 fF (`runs/signoff_19.rst`). DRC, LVS, antenna, timing in both
-modes at every corner, slew, clocks and IR are clean. The project's own
-checks pass on the same database for scan, the four-state simulation and
-the SRAM-pin flops (both on the final netlist), the gated share and the
-clock tree's skew and insertion at every corner (0.575 / 3.419 ns at ss
-with the kit's max rules, against 0.6 / 3.5 ns), and miss on two targets:
-idle power (15.8% of full load against 15%) and the clock-trunk layer
-rule (101 of 403 trunk nets with met1 to met3 wire beyond pin access,
-against 129 of 384 in `signoff_18` and 106 of 365 before the bank-control
-repair). The run's hand-off views pass their own check (`make
-check-views`). The last run
-that the command passed is `signoff_18` (commit 3b17ed7, SIGNOFF PASS, 29
-passed; `runs/signoff_18.rst`), with the ECO's middle split and the
-trunks unheld. So the specification's targets are not all met, and the
-design is not signed off as a whole. Release 1.1 is the earlier passing
-run `signoff_8`.
+**The sign-off command passes; two own targets are missed.** Run
+`signoff_20` (commits f698d5f and f9eca52) built every stage from
+synthesis to GDS in a new checkout with an empty build folder, and ended in
+`SIGNOFF PASS depth_cal: 28 passed` (`runs/signoff_20.rst`); the lock
+check, not applicable in that checkout's folder, passed on its own in this
+one. DRC, LVS, antenna, timing in both modes at every corner, slew,
+capacitance, clocks and IR are clean, and the final stage judged every
+driver's slew and load on the extraction of the final wire. The project's
+own checks pass on the same database for scan, the four-state simulation
+and the SRAM-pin flops (both on the final netlist), the gated share and
+the clock tree's skew and insertion at every corner (0.554 / 3.410 ns at ss
+with the kit's max rules, against 0.6 / 3.5 ns), and miss two targets:
+idle power (15.6% of full load against 15%) and the clock-trunk layer rule
+(105 of 400 trunk nets with met1 to met3 wire beyond pin access, against
+none). Both are in `signoff/pending`. So the specification's targets are
+not all met, and the design is not signed off as a whole.
 
-Builds from the same files at the same thread count do not repeat exactly:
-`signoff_16` to `signoff_19` differ from the placement stage's mirroring
-on (below).
+The first make of `signoff_20` stopped in the final stage's fill, and the
+second ran from the last touch-up stage in the same checkout at commit
+f9eca52 (`runs/signoff_20.rst`). Builds from the same files at the same
+thread count do not repeat exactly (below).
 
 ## Targets and results
 
-Figures come from run `signoff_19` (commit d8dcba2) unless the row says
+Figures come from run `signoff_20` (commit f9eca52) unless the row says
 otherwise. The SRAMs have only a typical timing view, so paths through
 them and the power and IR figures are estimates.
 
 | target | limit | measured | run | state |
 |---|---|---|---|---|
-| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.580 ns (both modes, three corners, extracted, 5% OCV) | `signoff_19` | met |
-| hold | 0 ns | +0.0578 ns at ff in both modes (into `u_phase_grid/u_ram_f0/u_pins/u_capture0/rdata[8]`, SCD); +0.362 ns at ss | `signoff_19` | met |
-| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_19` goals | met |
-| latency | at most 28 cycles | 22 | `signoff_19` goals | met |
-| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_19` | above the estimate, below the ceiling |
-| utilization | 45% at global placement | 45.1% at placement, 47% routed | `signoff_19` | met |
-| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_19` | met |
-| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.575 / 3.419 ns at ss (max rules), 0.328 / 1.934 at tt (nom), 0.228 / 1.315 at ff (min) | `make check-clock-tree` in `signoff_19` | met |
-| clock pin slew at tt (sign-off) | 150 ps | 121.0 ps; the command's clocks check passed, 16 of 16 items | `signoff_19` | met |
-| slew, capacitance, port buffers | Liberty, SDC | slew 0 pins over (worst 0.636 ns at ss), no unbuffered port; capacitance 1 pin over at ss, `u_coef_interp/u_ram/u_macro/dout0[24]` 28.02 fF against 27.56 fF (electrical 17 of 19 items) | `signoff_19` | missed (one SRAM output); met in `signoff_18` |
-| antenna | clean | 0 nets | `signoff_19` | met |
-| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.99 mV) on VDD, 0.27% on VSS | `signoff_19` | met |
-| idle power | 15% of full load | 15.8% (5.458 of 34.519 mW standard-cell power; 15.7% in `signoff_18`) | `make check-idle-power` in `signoff_19` | missed |
-| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_19` | met |
-| manufacturability rules | zero violations | trunks 101 of 403 nets below met4 beyond pin access (129 of 384 in `signoff_18`), padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_19` | missed (trunks) |
-| DRC, LVS | clean | clean (DRC 17 min, LVS 9 min) | `signoff_19` | met |
-| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_19` | met |
-| coverage | 90% lines and branches | passed; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_19`; a CI step | met |
-| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_19`; a CI step | met |
+| core clock at ss_100C_1v60 | 12.5 ns | worst setup slack +0.820 ns (both modes, three corners, extracted, 5% OCV) | `signoff_20` | met |
+| hold | 0 ns | +0.0515 ns at ff in both modes (into the scan input of `u_phase_offset/total[0][141]`); +0.353 ns at ss | `signoff_20` | met |
+| throughput | 1 pixel per clock | 1000 pixels per kcycle | `signoff_20` goals | met |
+| latency | at most 28 cycles | 22 | `signoff_20` goals | met |
+| cell count | about 37,000 (ceiling 74,000) | 50,813 synthesized | `signoff_20` | above the estimate, below the ceiling |
+| utilization | 45% at global placement | 45.1% at placement | `signoff_20` | met |
+| outline | 3:2 rectangle, at most 5,240,000 um2 | 2800.2 x 1866.8 um, 5,227,413 um2 | `signoff_20` | met |
+| clock tree skew, insertion | 0.6 ns, 3.5 ns at every corner | 0.554 / 3.410 ns at ss (max rules), 0.314 / 1.920 at tt (nom), 0.233 / 1.320 at ff (min) | `make check-clock-tree` in `signoff_20` | met |
+| clock pin slew at tt (sign-off) | 150 ps | 119.4 ps; the command's clocks check passed, 16 of 16 items | `signoff_20` | met |
+| slew, capacitance, port buffers | Liberty, SDC | slew 0 pins over (worst 0.613 ns at ss), capacitance 0 pins over (worst 23.42 fF against 27.56 fF, an output of the coefficient SRAM), no unbuffered port; electrical 19 of 19 items | `signoff_20` | met |
+| antenna | clean | 0 nets | `signoff_20` | met |
+| static IR drop | 3% per rail, 5 mW per SRAM | 0.28% (4.98 mV) on VDD, 0.27% on VSS | `signoff_20` | met |
+| idle power | 15% of full load | 15.6% (5.369 of 34.434 mW standard-cell power) | `make check-idle-power` in `signoff_20` | missed |
+| flops behind clock gates | 90% | 92.6% (4,884 of 5,275 `clk` flops) | `make check-gating` in `signoff_20` | met |
+| manufacturability rules | zero violations | trunks 105 of 400 nets below met4 beyond pin access, padding 0, bands 0, signals on met5 0 (`runs/compliance.rpt`) | `make check-compliance` in `signoff_20` | missed (trunks) |
+| DRC, LVS | clean | clean (DRC 29 min, LVS 15 min) | `signoff_20` | met |
+| scan | eight chains | 8 chains, all shifting on the netlist of the final database | `make check-scan` in `signoff_20` | met |
+| coverage | 90% lines and branches | 99.6% of lines, 99.1% of branches; two branches of `grid_walker.sv` not reached (lines 380 and 386) | `signoff_20`; a CI step | met |
+| mutants | 85% of 30, 70% of 20 in control | 30 of 30 and 19 of 20 caught, one more proved equivalent in each; survivor 97 | `signoff_20`; a CI step | met |
 
 Every miss stands in `signoff/pending` with its figure. `runs/signoff_1.rst`
-to `runs/signoff_19.rst` hold the tool's lines and the causes;
+to `runs/signoff_20.rst` hold the tool's lines and the causes;
 `runs/runs.csv` lists every decisive run.
 
 ## Status
@@ -91,17 +86,12 @@ Closed:
   finding fixed in the design and named to the testbench run that shows it.
 - The RTL at full size. The bench passes all twelve runs on the RTL and, in
   sign-off's gatesim, on the synthesized and the routed netlist from three
-  random starts and from all ones. Coverage and mutants pass in CI.
-  Since commit a92b75c the bench also times every release of `rst_n` to
-  the rise of `s_axis_tready`, at the 11th rising `clk` edge (the 9th in
-  scan mode; specification, Resets), in every run. Decoders that report
-  ready with one resident word of the two move that rise to the 9th edge
-  and fail all twelve runs; on the RTL as committed all twelve pass
-  (`runs/own_checks.rst`). Sign-off's gatesim passed, 24 of 24 items, with
-  the check in, on the synthesized netlist only (`signoff run --only
-  gatesim -D stage=synth`, which takes that netlist for the final one as
-  well). The routed netlist has not been simulated with it yet:
-  `signoff_19` ran the bench of commit d8dcba2.
+  random starts and from all ones (`signoff_20`). Coverage and mutants pass
+  in CI. The bench times every release of `rst_n` to the rise of
+  `s_axis_tready`, at the 11th rising `clk` edge (the 9th in scan mode;
+  specification, Resets), in every run; decoders that report ready with one
+  resident word of the two move that rise to the 9th edge and fail all
+  twelve runs (`runs/own_checks.rst`).
 - Coefficient bank control: a start of subframe decides its bank swap in
   the pixel's first cycle in stage 1 and holds that decision while the
   output stalls, and the reads of that frequency wait while such a swap is
@@ -115,58 +105,59 @@ Closed:
   placement, an own clock tree (`runs/cts_tree.rst`), clock trunks routed
   first and alone, signal routing with met5 closed to signals and the
   trunks that the trunk pass left clean held out of the router's reach
-  (`runs/trunks.rst`), antenna rounds, fill, an ECO stage on extracted parasitics that first balances
-  the clock tree on the routed wire, a route of nets left with a fault on
-  the ECO's own guides, three slew touch-ups on a new extraction, a buffer
-  beside each macro input still over the antenna ratio, and the GDS. In
-  `signoff_16` to `signoff_19` the route of faulty nets, the route of
-  nets left open and the antenna buffer found nothing to do; they stay in the flow as guards
-  for the faults that earlier builds from the same scripts showed, and no
-  script or patch of an ECO or metal change serves one layout only.
+  (`runs/trunks.rst`), antenna rounds, fill, an ECO stage on extracted
+  parasitics that first balances the clock tree on the routed wire, a
+  route of nets left with a fault on the ECO's own guides, three touch-ups
+  of slew and load on a new extraction, a buffer beside each macro input
+  still over the antenna ratio, a final check of every driver's slew and
+  load on the extraction of the final wire, and the GDS. In `signoff_20`
+  the route of faulty nets, the route of nets left open and the antenna
+  buffer found nothing to do; they stay in the flow as guards for faults
+  that earlier builds from the same scripts showed, and no script or patch
+  of an ECO or metal change serves one layout only.
 - Clock tree skew and insertion at every corner, extracted with each
-  corner's own rules: 0.575 / 3.419 ns at ss, 0.328 / 1.934 ns at tt and
-  0.228 / 1.315 ns at ff in `signoff_19` (0.521 / 3.368 ns at ss in
-  `signoff_18`), against 0.6 / 3.5 ns. With every
+  corner's own rules: 0.554 / 3.410 ns at ss, 0.314 / 1.920 ns at tt and
+  0.233 / 1.320 ns at ff in `signoff_20`, against 0.6 / 3.5 ns. With every
   gate at its tap, the tree stage moves the groups that end latest two
   inverters up one at a time and keeps the moves up to the lowest latest
-  arrival read after each (10 groups, 3.554 ns and 100 balancing buffers
-  in `signoff_19`; 9, 3.525 ns and 95 in `signoff_16` to `signoff_18`;
-  `runs/cts_tree.rst`). On the route's
-  extraction at ss the ECO then moves each gate without balancing buffers
-  that ends after 3.4 ns two inverters up as well (one in `signoff_19`,
-  0.397 ns sooner; three in `signoff_18`), removes buffers from groups
-  that still end after that goal, takes buffers off ungated groups whose
-  start stays within 0.52 ns of the predicted latest arrival, and adds
-  buffers to groups that start before it (1, 1 and 0 in `signoff_19`; 4,
-  4 and 0 in `signoff_18`). Without the
-  ECO's moves, `signoff_17` read 0.598 / 3.575 ns at ss and `signoff_16`
-  0.622 / 3.564 ns.
-- Sign-off: `signoff_8`, `signoff_12`, `signoff_15`, `signoff_16`,
-  `signoff_17` and `signoff_18` (the last three from a new checkout)
-  passed all 29 checks that apply; `signoff_19`, from a new checkout of
-  commit d8dcba2, passed 28 and failed electrical (below)
-  (lock, design,
-  size, structure, bench, equiv, crossings, placement, antenna, coverage,
-  grid, gatesim, parasitics, electrical, corners, slack, macros, power,
-  clocks, constrained, sdc, exceptions, routing, mutants, ir, rtl, lvs, drc
-  and goals).
-- Slew and port buffers: the ECO's repair judged the nets it
-  changed on no estimate at all (EST-0027), so a pass on the extracted nets
-  now sizes up or buffers every driver over 0.6375 ns, and the ECO's nets
-  are routed on a plain global route; two touch-ups on a new extraction
-  after the ECO's route take the rest (`runs/eco_5.rst`,
-  `runs/signoff_5.rst` to `runs/signoff_8.rst`). 269 pins over at ss in
-  `signoff_3`, 51 in `signoff_4`, 263, 62 and 2 on the way, 0 in
-  `signoff_8`, 7 and 3 again from an empty build, 0 in `signoff_12`
-  once the touch-up found flop outputs by name, 12 on one net in
-  `signoff_14` and 0 in `signoff_15` to `signoff_19` once a buffer of the
-  largest size got its far loads split off. Capacitance was clean from
-  `signoff_8` to `signoff_18` and is open again (below).
+  arrival read after each (10 groups and 3.554 ns in `signoff_20`;
+  `runs/cts_tree.rst`), then balances the groups that end early with
+  buffers: clkbuf_4 below a clock gate, and in an ungated group, whose
+  buffers toggle while the stream is stalled, clkbuf_1 with the buffer into
+  the middle cells sized to their inputs, its count set again from the
+  group's measured stage delay (106 buffers in `signoff_20`). On the
+  route's extraction at ss the ECO then moves each gate without balancing
+  buffers that ends after 3.4 ns two inverters up as well, removes buffers
+  from groups that still end after that goal, takes buffers off ungated
+  groups whose start stays within 0.52 ns of the predicted latest arrival,
+  and adds buffers to groups that start before it (in `signoff_20`: 3
+  gates moved, 6, 7 and 2 buffers; latest arrival 3.598 ns and skew 0.620
+  ns before, 3.396 ns predicted).
+- Sign-off: `signoff_20`, from a new checkout, passed all 28 checks that
+  apply there (design, size, structure, bench, equiv, crossings,
+  placement, antenna, coverage, grid, gatesim, parasitics, electrical,
+  corners, slack, macros, power, clocks, constrained, sdc, exceptions,
+  routing, mutants, ir, rtl, lvs, drc and goals); the lock check, which
+  compares with the specification's lock beside the checkout, passed in
+  this checkout.
+- Slew, capacitance and port buffers: on the route's extraction the ECO
+  sizes up or buffers every driver over 0.6375 ns (the limit less 15%) and
+  buffers every SRAM output over the view's limit less 15%; each of three
+  touch-ups on a new extraction does the same for slew and for the load of
+  every driver, SRAM and other macro outputs included (a macro output is
+  buffered beside its pin), against its view's max_capacitance; after the
+  last routing change the final check extracts the final wire and judges
+  every driver's slew and load against the limits less 5%, repairs and
+  routes what is over, and stops the build after three rounds or when
+  nothing can be changed. A buffer of the largest size gets its far loads
+  split off. `signoff_20`: 0 pins over slew or capacitance at any corner;
+  the touch-ups buffered six SRAM outputs that the route after the ECO had
+  loaded, one of them (`dout1[29]`) at 28.10 fF, over the view's 27.56 fF.
 - Hold in shift mode: the -28 ps path of `signoff_3` started at the
   unbuffered port `scan_in[4]`; with its input buffer it reads +3.7 ps in
   `signoff_8` and +5.4 ps in `signoff_12`, and with a delay cell in place
-  of that buffer the worst hold path at ff is elsewhere (+57.8 ps in
-  `signoff_19`, +74.2 ps in `signoff_18`, +23.1 ps in `signoff_17`). The shift SDC's two waivers (the temperature reading register
+  of that buffer the worst hold path at ff is elsewhere (+51.5 ps in
+  `signoff_20`). The shift SDC's two waivers (the temperature reading register
   and the request synchronizer's first stage) were in force in every whole
   run, and each keeps its written reason.
 - The open reset net of `signoff_4`: nets that a pin-access retry takes the
@@ -178,8 +169,8 @@ Closed:
   (`runs/trunks.rst`). Diodes are legalized with padding (0 padding faults).
 - Clock-pin slew at tt: the tree stage gives no middle inverter more than
   eight leaves; a larger group's leaves are split into parts of at most
-  six, each on a middle cell of its own (`runs/cts_tree.rst`); 121.0 ps
-  worst in `signoff_19`. Until commit d8dcba2 the ECO split such middles
+  six, each on a middle cell of its own (`runs/cts_tree.rst`); 119.4 ps
+  worst in `signoff_20`. Until commit d8dcba2 the ECO split such middles
   on the routed wire when one of their leaves missed; that script is
   kept outside the build in `retired/eco_middle_split.tcl` and ran at
   commit 3b17ed7.
@@ -206,60 +197,37 @@ Closed:
 
 Open:
 
-- Trunks below met4: 101 of 403 clock trunk nets in `signoff_19` have
-  wire on met1 to met3 more than 5 um from a pin (129 of 384 in
-  `signoff_18`, 134 of 400 in `signoff_17`, 123 of 394 in `signoff_16`;
-  106 of 365 in `signoff_13`, the best before the bank-control repair;
-  155 of 481 in `signoff_15`). In `signoff_19` the trunk pass left 76,
-  the signal route 87, the route stage's database 94 and the final
-  database 101. The tree stage now splits large middles, so the ECO's
-  twins (11 of the 16 nets that the final stage of `signoff_18` added) are
-  gone, and the clean trunks are held while the signals are routed, which
-  held the signal route's additions to 11 (34 in `signoff_18`). The trunk
-  pass still leaves seventy to eighty, where the windows of clock cells
-  that stand close together at a tap let a trunk through; laying each
-  group's cells out in a row at its tap sent the trunk pass into the
-  router's guide-tile iterations, where one worker ran for over 20
-  minutes (trial `tap_chains`). The antenna rounds and the final stage's
-  routes are not held and add the rest (`runs/trunks.rst`).
-- Capacitance: `dout0[24]` of the coefficient SRAM drives 28.02 fF at ss
-  in `signoff_19` against the view's 27.56 fF, so the command's
-  electrical check fails on two items (func and shift). The ECO buffers
-  SRAM outputs over the limit less its 15% margin on the route's
-  extraction only (three in `signoff_19`), and the touch-ups after it
-  check driver slew but not SRAM outputs, so a later route that lengthens
-  such a net is seen only by sign-off. Which route lengthened it was not
-  traced.
-- Idle power 15.8% against 15% in `signoff_19` (5.458 of 34.519 mW,
-  15.81%; 15.70% in `signoff_18`, 15.68% in `signoff_8`, the best; 15.8%
-  in `signoff_16` and `signoff_17`, 15.9% in `signoff_15`;
-  `runs/idle_power.rst`): about 400 scattered ungated registers need 30
-  groups, 65 leaves and their balancing buffers, which toggle while the
-  stream is stalled. The ECO's clock balance added buffers to nine
-  ungated clusters in `signoff_17`; in `signoff_18` it took one off each
-  of four SRAM pins' groups and in `signoff_19` one off one group. What
-  raised idle power from `signoff_18` to `signoff_19` is read in
-  `runs/signoff_19.rst`. Not splitting
-  their leaves gave 15.7% at the clock-tree stage but 160 clock pins over
-  135 ps at tt; larger groups and buffer leaves gained nothing.
-  Data-driven clock gates on a branch `data-gating`, which did not land and
-  is not in this repository, read 12.7% at the clock-tree stage with 200
-  registers, and 14.2% extracted at the route stage with 134 (build
-  `dg15`); that build was stopped with two signal nets shorted through the
-  coefficient SRAM, the crossing that the signal routes now route round the
-  macro. No whole run has judged data-driven gates.
-- Builds do not repeat exactly. `signoff_16`, `signoff_17` and
-  `signoff_18` read the same synthesis and placement files at twelve
-  threads and built the same netlist, floorplan and global placement, but
-  the placement stage's `optimize_mirroring` left 1,762,450.3, 1,762,449.4
-  and 1,762,451.7 um of HPWL, and from there on the trunk pass (71, 80 and
-  80 trunks below met4), the route stage's tree at ss (latest arrival
-  3.590, 3.659 and 3.643 ns) and every figure after it differ. A figure
-  near its limit can pass in one build and fail in the next. `signoff_19`
-  read the same synthesis and placement files with a new tree stage; its
-  mirroring left 1,762,452.6 um, and its tree stage read the same
-  arrivals as the trial `trunk_hold` on `signoff_18`'s placement, but its
-  trunk pass left 76 trunks below met4 where the trial's left 70.
+- Trunks below met4: 105 of 400 clock trunk nets in `signoff_20` have
+  wire on met1 to met3 more than 5 um from a pin (the best whole run, 101
+  of 403 in `signoff_19`). The trunk pass left 82 and the signal route 88
+  in `signoff_20`: where the windows of clock cells that stand close
+  together at a tap let a trunk through, the trunk pass leaves seventy to
+  eighty, and laying each group's cells out in a row at its tap sent the
+  trunk pass into the router's guide-tile iterations, where one worker ran
+  for over 20 minutes (trial `tap_chains`). The clean trunks are held while
+  the signals are routed; the antenna rounds and the final stage's routes
+  do not hold them and add the rest (`runs/trunks.rst`).
+- Idle power 15.6% against 15% in `signoff_20` (5.369 of 34.434 mW,
+  15.59%; `runs/idle_power.rst`): about 400 scattered ungated registers
+  need 30 groups, 65 leaves and their balancing buffers, which toggle
+  while the stream is stalled. The ungated groups' balancing buffers are
+  clkbuf_1 chains, and the ECO takes such buffers off where the skew goal
+  leaves room (seven in `signoff_20`). Not splitting their leaves gave
+  15.7% at the clock-tree stage but 160 clock pins over 135 ps at tt;
+  larger groups and buffer leaves gained nothing. Data-driven clock gates
+  on a branch `data-gating`, which did not land and is not in this
+  repository, read 12.7% at the clock-tree stage with 200 registers, and
+  14.2% extracted at the route stage with 134 (build `dg15`); that build
+  was stopped with two signal nets shorted through the coefficient SRAM,
+  the crossing that the signal routes now route round the macro. No whole
+  run has judged data-driven gates.
+- Builds do not repeat exactly. Runs that read the same synthesis and
+  placement files at twelve threads built the same netlist, floorplan and
+  global placement, but the placement stage's `optimize_mirroring` left
+  different HPWL (1,762,449.4 to 1,762,452.6 um in `signoff_16` to
+  `signoff_19`, 1,762,442.0 um in `signoff_20`), and from there on the
+  trunk pass, the route stage's tree and every figure after it differ. A
+  figure near its limit can pass in one build and fail in the next.
 - The cell count is 60% above the plan's estimate, below the locked ceiling.
   The area synthesis script with parallel-prefix adders is what closes the
   CORDIC at ss (`runs/synth_adders.rst`).
@@ -271,13 +239,10 @@ Known weaknesses:
   `rst_n` rises in the same instant as a rising `clk` edge, where the
   synchronizer may or may not count that edge. No current run releases
   in such an instant, so that branch of the check has not run.
-- The worst hold margin at ff is 57.8 ps in `signoff_19` (into the scan
-  input of `u_phase_grid/u_ram_f0/u_pins/u_capture0/rdata[8]`, both
-  modes; 74.2 ps in `signoff_18`, 23.1 ps in `signoff_17`). The scan inputs, whose path to
-  their chains' first registers read 0.95 to 5.4 ps in shift mode in
-  `signoff_8` to `signoff_13`, now enter through delay cells that the ECO
-  puts in place of their port buffers, since the ECO's hold repair times
-  only mode func.
+- The worst hold margin at ff is 51.5 ps in `signoff_20` (into the scan
+  input of `u_phase_offset/total[0][141]`, both modes). The scan inputs
+  enter through delay cells that the ECO puts in place of their port
+  buffers, since the ECO's hold repair times only mode func.
 - The global router gives signal nets met5 guides while the clock layers
   reach met5, and derates neither met5's capacity nor a blockage on it. Only
   the nets whose guides cross a macro's interior are routed again (five at
@@ -285,26 +250,26 @@ Known weaknesses:
   `signoff_18`). Other signal nets
   keep their met5 guides (about 200 at the route stage of earlier builds;
   not counted since), and the router keeps them off met5.
-- The final stage reads slew on its own extraction three times (after the
-  ECO's route and after each touch-up's antenna rounds), but not after the
-  rounds of the third touch-up, and a cell that a touch-up changes in its
-  later passes is judged on the old wire. `signoff_14` failed on such a
-  buffer (a buf_8 at 0.888 ns on a scan-enable branch); a buffer of the
-  largest size now gets its far loads split off instead, but a net that
-  the third touch-up's route or rounds lengthen past 0.75 ns at ss is still
-  seen only by sign-off.
+- The final check judges slew and load on the flow's own extraction with
+  the kit's max rules, against the limits less a guard of 5%; how far
+  sign-off's extraction reads from it was not measured. In `signoff_20`
+  the check passed at its first round, so its repair rounds have not run
+  in a whole build. It has not run on the database of `signoff_19`, on
+  which sign-off failed and which is not on this machine; it failed on
+  the ECO's database of `signoff_20` (`runs/own_checks.rst`).
 - The ECO's clock balance reads the route's extraction only, and predicts
   a moved gate's group from the arrivals at the two nets without the new
   wire to the upper net. Its goals (3.4 ns late, 0.52 ns of skew) leave 0.1
   and 0.08 ns for the changes after it; in `signoff_16` the middle split
   and the touch-ups took more (3.498 to 3.564 ns); in `signoff_18` the
-  prediction of 3.385 ns became 3.368 ns, and in `signoff_19` 3.394 ns
-  became 3.419 ns, with skew 0.575 ns against its 0.6 ns limit. It finds a group's leaves on
+  prediction of 3.385 ns became 3.368 ns, in `signoff_19` 3.394 ns
+  became 3.419 ns, with skew 0.575 ns against its 0.6 ns limit, and in
+  `signoff_20` 3.396 ns became 3.410 ns. It finds a group's leaves on
   the nets of its middle cell and that cell's twins. A buffer that it adds
   to an ungated cluster toggles in idle. The
   moves on the routed wire were tried on two route databases, those of
   `signoff_17` and `signoff_18`, which moved the same three gates, and
-  ran in `signoff_19`, which moved one of them.
+  ran in `signoff_19` and `signoff_20`, which moved one and three.
 - The rule that moves groups up the tree is judged on placement estimates
   with the met3 wire model, which read the groups of `signoff_16`'s route
   stage up to 0.19 ns early and 0.21 ns late against their max-rules
@@ -324,8 +289,8 @@ Known weaknesses:
 - Held trunks: while the signals are routed, a trunk's pins have no
   stored access points and its shapes are obstructions without a net.
   The antenna rounds, the ECO's route and the touch-ups' routes do not
-  hold trunks. The hold was tried on two route databases, the trial
-  `trunk_hold` and `signoff_19`.
+  hold trunks. The hold ran on three route databases, the trial
+  `trunk_hold`, `signoff_19` and `signoff_20`.
 - The global-route stage places antenna diodes without legalizing them with
   padding; the route stage relies on its first antenna round to do it
   (three such faults after the signal pass of `route_4`, none after the
