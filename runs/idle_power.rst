@@ -248,3 +248,39 @@ signal nets through the coefficient SRAM (the final stage's route of
 faulty nets on new guides is meant for such nets, and no run has shown
 that it clears them here), and one whole run from an empty build folder to
 sign-off.
+
+Ungated balancing chains of clkbuf_1 (commit f698d5f)
+-----------------------------------------------------
+
+In ``signoff_19`` the 34 balancing buffers of ungated groups, all clkbuf_4,
+drew 0.256 mW of the 5.458 mW idle figure. In the kit's Liberty a clkbuf_1
+spends 0.016 pJ of internal energy a rising and falling edge at tt against
+a clkbuf_4's 0.044 pJ, and reads 0.19 to 0.28 ns at ss into 3 to 10 fF
+against 0.25 to 0.28 ns. Into a clkinv_16's 38 fF it reads 0.62 ns, so the
+buffer that drives the middle cells is sized to their inputs (clkbuf_1 up
+to one clkinv_4, clkbuf_2 up to a clkinv_8, clkbuf_4 above), and each
+ungated group's count is set again from its measured stage delay. A first
+trial of the tree stage with clkbuf_1 throughout, on the placement of a
+rebuild of commit 911a878, read 0.74 to 0.80 ns for one clkbuf_1 into the
+SRAM clock pins' middle inverters and left five such groups without a
+buffer, up to 0.53 ns early; the sized last buffer replaced it.
+
+Tree stage on that placement, idle check on placement parasitics:
+
+.. list-table::
+   :header-rows: 1
+
+   * - tree
+     - balancing buffers
+     - idle / full load (mW)
+   * - clkbuf_4 (commit 911a878)
+     - 100
+     - 5.754 / 34.071 (16.9%)
+   * - ungated chains of clkbuf_1, last buffer sized (commit f698d5f)
+     - 106
+     - 5.694 / 34.013 (16.7%)
+
+``signoff_20``, the first whole run with the chains, read 15.59% extracted
+(5.369 of 34.434 mW), where ``signoff_19`` read 15.81%; its ECO also took
+seven buffers off ungated groups, where that of ``signoff_19`` took one. The
+run's idle power was not broken down by cell.

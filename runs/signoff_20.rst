@@ -118,6 +118,11 @@ idle power was not broken down by cell in this run, so how much of the
 the ECO's seven removed buffers is not measured; at the tree stage, on
 placement parasitics, the chains alone read 5.694 against 5.754 mW.
 
+``make views`` and ``make check-views`` passed (every hand-off SDC's worst
+slacks equal sign-off's to 0.1 ps). ``make signoff`` exited with an error
+for the two own checks that failed. The first make ran from 16:37 to
+18:56; the second from 19:20 to 20:51, the command's run ending at 20:10.
+
 Figures
 -------
 

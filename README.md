@@ -29,7 +29,9 @@ with the kit's max rules, against 0.6 / 3.5 ns), and miss two targets:
 idle power (15.6% of full load against 15%) and the clock-trunk layer rule
 (105 of 400 trunk nets with met1 to met3 wire beyond pin access, against
 none). Both are in `signoff/pending`. So the specification's targets are
-not all met, and the design is not signed off as a whole.
+not all met, and the design is not signed off as a whole. The run's
+hand-off views pass their own check (`make check-views`), and release 1.2
+ships them.
 
 The first make of `signoff_20` stopped in the final stage's fill, and the
 second ran from the last touch-up stage in the same checkout at commit
@@ -74,11 +76,10 @@ The RTL was frozen at commit e39ace7 and changed once since, at commit
 46bcda3, in the coefficient bank control (below), on a failing bench run. A
 later RTL change needs a reason from a report, a review or a failing test.
 
-CI (`.ci/run` on a fresh clone of commit a92b75c with an empty HOME;
-the commits after it change only this file and the run records) printed
-`ci: 6 passed, 0 failed` in about 15 minutes (14:58 to 15:13), with
-sign-off's coverage and mutants checks among its steps. Commit a92b75c
-changed only the bench since d8dcba2, the commit of `signoff_19`.
+CI (`.ci/run` on a fresh clone of commit 46b684e with an empty HOME)
+printed `ci: 6 passed, 0 failed` in 14 minutes (20:22 to 20:36), with
+sign-off's coverage and mutants checks among its steps. Commit 46b684e has
+the flow scripts of `signoff_20` and its run records.
 
 Closed:
 
@@ -199,7 +200,8 @@ Open:
 
 - Trunks below met4: 105 of 400 clock trunk nets in `signoff_20` have
   wire on met1 to met3 more than 5 um from a pin (the best whole run, 101
-  of 403 in `signoff_19`). The trunk pass left 82 and the signal route 88
+  of 403 in `signoff_19`; 106 of 365 before the bank-control repair).
+  The trunk pass left 82 and the signal route 88
   in `signoff_20`: where the windows of clock cells that stand close
   together at a tap let a trunk through, the trunk pass leaves seventy to
   eighty, and laying each group's cells out in a row at its tap sent the
@@ -208,7 +210,8 @@ Open:
   the signals are routed; the antenna rounds and the final stage's routes
   do not hold them and add the rest (`runs/trunks.rst`).
 - Idle power 15.6% against 15% in `signoff_20` (5.369 of 34.434 mW,
-  15.59%; `runs/idle_power.rst`): about 400 scattered ungated registers
+  15.59%; 15.68% before the bank-control repair; `runs/idle_power.rst`):
+  about 400 scattered ungated registers
   need 30 groups, 65 leaves and their balancing buffers, which toggle
   while the stream is stalled. The ungated groups' balancing buffers are
   clkbuf_1 chains, and the ECO takes such buffers off where the skew goal
@@ -332,6 +335,19 @@ Known weaknesses:
   was 3.2% above that of the kit's nominal rules (411.3 against 398.5 pF).
 
 There is no flat-timing script: the design is one flat level.
+
+## Release 1.2
+
+Release 1.2 is tagged `v1.2`. Its release run (`signoff run
+signoff/depth_cal.toml --release` at commit 46b684e, `runs/release_1.2.rst`)
+ended in `SIGNOFF PASS depth_cal: 30 passed` on the database of
+`signoff_20`, built by the flow scripts of commits f698d5f and f9eca52,
+which the release's scripts equal; its views are those that `make views`
+wrote and `make check-views` passed in `signoff_20`. Its RTL includes the
+bank-control repair. The command signs it off. Two targets of the
+specification are not met by it, both in the own checks and in
+`signoff/pending`: idle power (15.6% of full load against 15%) and the
+clock-trunk layer rule (105 of 400 trunk nets).
 
 ## Release 1.1
 
