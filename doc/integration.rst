@@ -11,8 +11,9 @@ those corners. The SDCs differ only in the register that the port budgets
 are referenced to, which is the one nearest the mean clock arrival at that
 corner.
 
-Every figure in these notes comes from run ``signoff_8`` (commit dacfbed)
-unless another run is named. That run ended in SIGNOFF PASS. Two of the
+Every figure in these notes comes from run ``signoff_20`` (commit f9eca52),
+the database of release 1.2, unless another run is named. That run and the
+release run on its database ended in SIGNOFF PASS. Two of the
 project's own targets are missed on it, idle power and the clock-trunk
 layer rule (see Open items), so the block is not signed off as a whole.
 
@@ -26,7 +27,7 @@ block's lower edge, for ``k`` = 0 to 46, across the full width. The block's
 met5 power straps and its met5 clock trunks lie in the 30 um strips between
 the bands.
 
-In the layout of ``signoff_8`` the compliance report finds no block shape
+In the layout of ``signoff_20`` the compliance report finds no block shape
 in the bands and no signal wire on met5, and the views' abstract check
 (``make check-views``) passed on that database.
 
@@ -129,7 +130,7 @@ Clocks
 ``clk`` enters at a clkinv_16 at the pin, which drives an inverter trunk to
 the core's centre. The tree keeps the polarity, so registers take the rising
 edge of the pin. ``clk_temp`` has a small tree of its own. Pin capacitance in
-the timing model at ss is 0.043 pF on ``clk`` and 0.023 pF on ``clk_temp``.
+the timing model at ss is 0.043 pF on ``clk`` and 0.027 pF on ``clk_temp``.
 
 The chip's tree should balance the block's ``clk`` pin against the insertion
 below. Insertion is the latest arrival of the rising ``clk`` edge at any of
@@ -147,23 +148,22 @@ are set, come from sign-off's clocks check.
      - ``clk`` mean arrival
      - ``clk_temp`` mean arrival
    * - ss_100C_1v60
-     - 3.368 ns
-     - 0.521 ns
-     - 3.145 ns
-     - 1.492 ns
+     - 3.410 ns
+     - 0.554 ns
+     - 3.166 ns
+     - 1.495 ns
    * - tt_025C_1v80
-     - 1.913 ns
-     - 0.303 ns
-     - 1.777 ns
-     - 0.817 ns
+     - 1.920 ns
+     - 0.314 ns
+     - 1.785 ns
+     - 0.819 ns
    * - ff_n40C_1v95
-     - 1.307 ns
-     - 0.221 ns
-     - 1.210 ns
-     - 0.548 ns
+     - 1.320 ns
+     - 0.233 ns
+     - 1.214 ns
+     - 0.550 ns
 
-The figures are those of run ``signoff_18`` (commit 3b17ed7), which passed
-the sign-off command. Modes func and shift give the same figures. The
+Modes func and shift give the same figures. The
 specification's limits are 0.6 ns of skew and 3.5 ns of insertion at every
 corner, and all three corners meet both. Builds from the same files differ
 from placement on, and the final stage balances each build's tree on its
@@ -188,9 +188,9 @@ SRAMs' own supply pins are connected inside the block.
 
 Sign-off's static IR analysis feeds every strap at both of its ends (x =
 11.6 um and 2789.3 um, 92 points on each net) with ideal supplies. At the
-full-load power of 98.6 mW at tt_025C_1v80, in which each SRAM counts 5 mW
-on top of its Liberty power, the worst drop is 0.28% on ``VDD`` (4.99 mV at
-``u_phase_grid/u_ram_f0``) and 0.27% on ``VSS`` (4.90 mV at
+full-load power of 99.1 mW at tt_025C_1v80, in which each SRAM counts 5 mW
+on top of its Liberty power, the worst drop is 0.28% on ``VDD`` (4.98 mV at
+``u_phase_grid/u_ram_f0``) and 0.27% on ``VSS`` (4.93 mV at
 ``u_phase_grid/u_ram_f1``). The drops of the chip's grid and the block's add,
 so the chip must hold its own drop at the strap ends to about 2.7% to keep
 the specification's 3% per rail at the block's worst pin.
@@ -219,30 +219,30 @@ without cell delays, so glitch power is left out.
      - idle
      - frame average
    * - standard cells
-     - 33.85 mW
-     - 5.31 mW
-     - 12.44 mW
+     - 34.43 mW
+     - 5.37 mW
+     - 12.64 mW
    * - SRAMs, from their Liberty
      - 29.70 mW
      - 29.70 mW
      - 29.70 mW
    * - total
-     - 63.55 mW
-     - 35.01 mW
-     - 42.14 mW
+     - 64.13 mW
+     - 35.07 mW
+     - 42.33 mW
    * - SRAMs at 5 mW each, added as for IR
      - 35.0 mW
      - 35.0 mW
      - 35.0 mW
    * - total with the added SRAM power
-     - 98.55 mW
-     - 70.01 mW
-     - 77.14 mW
+     - 99.13 mW
+     - 70.07 mW
+     - 77.33 mW
 
 The full-load and idle rows come from the project's idle-power check, which
 splits standard cells from SRAMs in both windows. Idle standard-cell power is
-15.7% of full load, over the specification's 15% (see Open items).
-Sign-off's power check reads 98.57 mW for the same full-load window
+15.6% of full load, over the specification's 15% (see Open items).
+Sign-off's power check reads 99.15 mW for the same full-load window
 (standard cells, 29.70 mW SRAM Liberty and 35.0 mW added). The frame averages are computed here from the
 check's figures.
 
@@ -352,7 +352,7 @@ latch (sky130_fd_sc_hd__dlxtn) where it goes from the ``clk_temp`` flops to
 ``clk`` flops, and no chain inverts. The chain order is in the hand-off
 netlist. No scan description for a pattern tool (STIL or scan DEF) is
 written. The project's scan shift simulation passed all eight chains on the
-routed netlist in ``signoff_8``.
+routed netlist in ``signoff_20``.
 
 Estimates and what was not checked
 ----------------------------------
@@ -377,31 +377,15 @@ Estimates and what was not checked
 Open items
 ----------
 
-These misses bear on integration. They are those of ``signoff_8``, on which
-the rest of these notes rest, and of ``signoff_18``, the latest run that
-passed the sign-off command, whose figures the clock table gives. Their
-causes are in the run records *Sign-off run signoff_8* and *Sign-off run
-signoff_18* and in the open items of the project's notes.
+These misses bear on integration. Their causes are in the run record
+*Sign-off run signoff_20* and in the open items of the project's notes.
 
-- The latest run, ``signoff_19`` (commit d8dcba2), failed the sign-off
-  command: one output of the coefficient SRAM, ``dout0[24]``, drives
-  28.02 fF at ss against the view's 27.56 fF (*Sign-off run signoff_19*).
-  Its clock tree meets skew and insertion at every corner (0.575 / 3.419
-  ns at ss), its trunk count is lower (101 of 403) and its idle power
-  higher (15.8%); its hand-off views pass their own check, but none of
-  its figures is used in these notes.
-
-- Idle standard-cell power is 15.7% of full load against 15% in
-  ``signoff_8`` and in ``signoff_18``.
-- 106 of 365 clock trunk nets in ``signoff_8`` and 129 of 384 in
-  ``signoff_18`` have wire on met1 to met3 beyond pin access; this is inside
-  the abstract's blockage and does not touch the chip.
-- Hold in mode shift at ff holds by 3.7 ps only in ``signoff_8``, from
-  ``scan_in[4]`` to the first register of its chain, with the budget's
-  minimum input delay of 0 ns; the chip's scan path into that pin must not
-  arrive earlier. In ``signoff_18`` the scan inputs enter through delay
-  cells and the worst hold margin at ff is 74.2 ps, elsewhere.
-- The database of ``signoff_8`` was measured for skew and insertion only
-  with the single pattern model (0.531 and 3.167 ns at ss) and was not
-  measured again with each corner's own rules; ``signoff_18`` meets both at
-  every corner with them (see the clock table).
+- Idle standard-cell power is 15.6% of full load against 15%.
+- 105 of 400 clock trunk nets have wire on met1 to met3 beyond pin access;
+  this is inside the abstract's blockage and does not touch the chip.
+- The worst hold margin at ff is 51.5 ps, in both modes, into the scan
+  input of ``u_phase_offset/total[0][141]``, a path inside the block.
+- Release 1.1 (the database of ``signoff_8``) predates the repair of the
+  coefficient bank control: in it, a temperature reading taken while the
+  output stalls right after a start of subframe replaces the coefficient
+  set that the subframe took. Release 1.2 holds the repair.
