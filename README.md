@@ -79,7 +79,8 @@ later RTL change needs a reason from a report, a review or a failing test.
 CI (`.ci/run` on a fresh clone of commit 46b684e with an empty HOME)
 printed `ci: 6 passed, 0 failed` in 14 minutes (20:22 to 20:36), with
 sign-off's coverage and mutants checks among its steps. Commit 46b684e has
-the flow scripts of `signoff_20` and its run records.
+the flow scripts of `signoff_20` and its run records; the commits after it
+change only this file, the run records and the integration notes.
 
 Closed:
 
