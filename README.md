@@ -283,7 +283,9 @@ Known weaknesses:
   subframe's handshake hold that pixel off until they end; the points that
   stall it in stage 1 start from 1 cycle before the handshake.
 - The ECO and the slew touch-up share about ten lines (the search for a
-  stronger cell of the same function); the pin lookup by the timer's names
+  stronger cell of the same function), and inside the touch-up the slew
+  pass and the load pass repeat the branch that sizes a cell up or buffers
+  it (nine lines, found by `duplicates`; left as built for `signoff_20`); the pin lookup by the timer's names
   is one procedure for both since commit 264e2b5. The ECO's search for a
   net's driver (`balance_net_driver`) repeats the tree stage's `net_driver`
   in ten lines, since the ECO does not read the tree stage's script. The
